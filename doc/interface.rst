@@ -406,12 +406,17 @@ Timeouts and retries
 Time in the table is counted in ticks of ``TICK_DIV`` core cycles, in a 10-bit
 counter. An entry's issue time is the tick at which it was stored or last
 retried. It is due when ``(now - issue_time) mod 1024 >= TIMEOUT``. ``TIMEOUT``
-is at most 511, so an entry is refreshed long before its age could wrap.
+is at most 511. An entry is visited at least once a sweep, so its age cannot
+wrap as long as a whole sweep is shorter than ``1024 - TIMEOUT`` ticks.
+Software must keep
+``SCAN_PACE x (NUM_BANKS x 256 + 512) < (1024 - TIMEOUT) x TICK_DIV``. At the
+reset values a sweep takes 10,240 cycles against a bound of 659,200.
 
 The scanner sweeps every valid entry, home and overflow, one visit every
 ``SCAN_PACE`` cycles. A due entry is handed to the match engine, which walks its
 chain from the home and acts only if the entry still holds the same key and
-context and is still due. It then does one of three things:
+context and is still due. A posted action is served ahead of the next
+response, so a response flood cannot starve it. It then does one of three things:
 
 - If ``retries < MAX_RETRY`` and the retry queue has room, it sets the issue
   time to ``now``, adds one to ``retries`` and sends a retry beat.

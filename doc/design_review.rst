@@ -1,0 +1,215 @@
+Design review
+=============
+
+The architecture was reviewed before design work, against the requirements,
+by working concrete cases through it step by step and recomputing its budgets.
+Findings R1 to R11 come from that review. S1 to S6 come from a second review of
+the changed plan. The architecture was then changed as each row states, and
+each row names the section of the architecture where the rule now stands.
+
+The last column names the bench run (``+test=NAME``), the Murphi model (run by
+``make model``) or the run record that covers the case. "Planned" means that
+the test is specified but has not been run, and "not yet run" that no record
+exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Chain H2[40] to O0[5], and O0[5] uses its last retry. A scanner that
+       retires O0[5] by index does not know its predecessor, so H2[40] still
+       points at the freed slot. The next home-busy insert to H2[40] reuses
+       O0[5] and links it to itself, and a late response then walks the loop
+       for ever with ``rsp_ready`` low.
+     - high
+     - The scanner only reads and posts a timeout action to the match engine,
+       which walks from home under its locks and unlinks (*Engines and
+       ownership*, *Timeouts and retries*).
+     - ``model/pipeline.m`` (planned). ``timeouts``: timeouts at depth 2 and
+       3, then a late response and an insert to the same chain (planned).
+   * - R2
+     - H3[17] is at its retry limit when its response arrives. The match hits
+       in cycle t and clears valid in t + 1, while the scanner, held off bank 3
+       in t, reads the old word in t + 1 and sends a timed-out completion for
+       the same context. Two completions result.
+     - high
+     - Only the match engine retires or writes back, and a timeout action acts
+       only if the slot still holds the key and context it was posted for
+       (*Timeouts and retries*).
+     - ``model/messages.m``, one completion per request (planned).
+       ``timeouts``: a response on each cycle offset around the last timeout
+       (planned).
+   * - R3
+     - R1 hops in c1 while R2's home read returns in c2 and the compare stage
+       is busy, so R2's data is lost. A single match lock moves to R2 and
+       leaves R1's home open to an insert's read-modify-write.
+     - high
+     - A one-entry hold register for the next lookup's read data, no home read
+       in the cycle after a hop, and a lock per match operation in flight until
+       its last write (*Match pipeline*, *Locks*).
+     - ``model/pipeline.m`` (planned). ``hops``: back-to-back responses, the
+       first hopping once and twice, the second to the same and to another
+       bank (planned).
+   * - R4
+     - The scanner reads O0[5] (count 2), the match hops past it, the scanner
+       writes back count 3, and the match's unlink of the next entry rewrites
+       O0[5] from its older copy. The count returns to 2 and the retry limit is
+       escaped.
+     - medium
+     - Single ownership: only the match engine writes entries already in a
+       chain, and the insert writes only free and reserved slots and home's
+       pointer under a lock, so a hop needs no lock check (*Engines and
+       ownership*).
+     - ``model/pipeline.m``, no stale write-back (planned). ``timeouts``:
+       retries of an entry while later entries of its chain are matched
+       (planned).
+   * - R5
+     - A check of atomic A misses and the responder starts it. The retried A
+       is checked a cycle later, misses too, and A executes twice. The two
+       records then land in both ways with different results.
+     - high
+     - A miss reserves a way as pending and returns its handle, a hit on a
+       pending way answers ``IN_PROGRESS``, the record completes the reserved
+       way, and a pending way is never evicted (*Duplicate-atomic cache*).
+     - ``model/messages.m`` (planned). ``dac``: check, check, record, check on
+       one key, asserting at most one hit per set (planned).
+   * - R6
+     - With random keys the 512 overflow slots are used at about 1,650
+       outstanding entries. An insert that reads and locks home H before it
+       finds no free slot blocks every response to H's chain, and the in-order
+       match engine stops.
+     - medium
+     - Reserve the slot before the home read, hold no lock while waiting for
+       anything but a bank cycle, and let other inserts pass one that waits.
+       The capacity is stated (*Locks*, *Capacity*).
+     - ``model/pipeline.m``, no deadlock (planned). ``overflow``: fills the
+       overflow table under response traffic and checks that responses keep
+       flowing (planned).
+   * - R7
+     - TIMEOUT 200 ticks, an entry issued at tick 0, and ``rty_ready`` low from
+       tick 100 to 1,200. The age read at 1,200 is 176 modulo 1,024, so the
+       entry no longer looks due.
+     - medium
+     - ``TIMEOUT`` is at most 511 ticks, the sweep never stops for a full
+       queue, and a due entry that cannot be retried is refreshed (*Timeouts
+       and retries*).
+     - ``timeouts``: ``rty_ready`` low for more than 1,024 ticks (planned).
+   * - R8
+     - The floorplan and sign-off count macros in utilization, so a core of
+       9,831 + 7,000 / 0.54 = 22,794 um2 starts at 74%. The 12 um channels get
+       no tap cells, and the 84 um cache ways with a 42 um north row exceed the
+       119 um height.
+     - high
+     - Core = (cells + macros) / 0.54, about 223 x 140 um at the estimate,
+       channels of at least 15 um, and the north row clear of the cache ways
+       (*Floorplan*).
+     - The floorplan check in CI (planned). The first placement's congestion
+       map in runs/ (not yet run).
+   * - R9
+     - The macros' Liberty charges 1.345 pJ a clock edge, which sign-off adds
+       to the specified macro power. Twelve free-running macro clocks add
+       25.8 mW and the rail current rises from 83 to about 120 mA. At 0.4 ohm a
+       square, a sheet model puts 15 mV of the 16.8 mV allowed in M8 and M9
+       alone.
+     - high
+     - Each macro's clock is gated on its enable, the scanner is paced by
+       ``SCAN_PACE``, the M8 and M9 straps are sized from a written split of
+       the drop, and MBIST is judged as a workload of its own (*Power*).
+     - Sign-off's ir check on the flood workload and on the MBIST variant (not
+       yet run).
+   * - R10
+     - At 47,000 cells for 8 banks and 3,000 a bank, "nearest 50,000" picks 9
+       banks and 13 macros, against a floorplan and MBIST written for 12.
+     - medium
+     - The macro count is ``NUM_BANKS`` + 4. MBIST and its result bits follow
+       it, the floorplan script places macros by query for any count, and the
+       count is chosen and recorded at trial synthesis (*Sizing*).
+     - The trial-synthesis record in runs/ for 6, 8 and 10 banks (not yet
+       run).
+   * - R11
+     - The locked cell figure is 100,000 and the size check allows 1.5 times
+       it, so synthesis may reach 150,000 cells.
+     - medium
+     - Not changed. The locked figure is a ceiling of twice the planned 50,000,
+       because synthesis settings alone move the count by half. The planned
+       size is held by the project's own count, recorded at trial synthesis
+       and in the README against 50,000.
+     - The trial-synthesis record in runs/ (not yet run).
+   * - S1
+     - Set 0x16 holds atomic A completed in way 0 and B pending in way 1. A
+       check of C misses, and "the LRU way that is not pending" evicts A. A's
+       response is lost in the network, its retry misses and gets ``EXECUTE``,
+       and A executes twice.
+     - high
+     - A completed way is evicted only when it is old by its 2-bit epoch
+       stamp (``DAC_EPOCH``), so a result is kept while its atomic can still be
+       retried. With no replaceable way the check answers ``BUSY``
+       (*Replacement and epochs*).
+     - ``model/messages.m``, no second execution (planned). ``dac``: three keys
+       in one set with a short ``DAC_EPOCH`` (planned).
+   * - S2
+     - Operation A (destination 5, tag 9) is retried and completes from the
+       retry's response. The requester reuses destination 5, tag 9 for B at
+       once, and the delayed response to A's first transmission retires B with
+       A's result.
+     - high
+     - The completion carries the retry count, and the requester must not
+       reuse a destination and tag that was retried or timed out until the
+       longest network and responder delay has passed (*Timeouts and
+       retries*). The rule binds the requester and cannot be enforced in the
+       block.
+     - ``timeouts`` checks the retry count of every completion (planned).
+       ``model/messages.m``, late responses (planned).
+   * - S3
+     - Requests A and B share home H2[40], free with no chain. A is issued as
+       a single write, and B, checked only against the valid bit, still sees
+       H2[40] free a cycle later and overwrites it. A is lost with no
+       completion. The same happens while the match engine's unlink write to a
+       retired H2[40] waits for its bank.
+     - high
+     - Every insert, the single write included, checks the match engine's
+       locks and the other inserts' locks on its home index before its first
+       bank access (*Locks*).
+     - ``model/pipeline.m`` (planned). ``chains``: inserts into chains left
+       behind, and ``random`` (planned).
+   * - S4
+     - In ``jtag`` mode the plan bypassed the reset synchronizers, so the
+       tester's release of ``rst_n`` at any time reached about 9,000 flops
+       directly while ``clk`` ran at 800 MHz, and some left reset a cycle
+       before others. An asynchronous assertion in ``func`` does the same on
+       entry, and a port can accept a transfer in that cycle.
+     - high
+     - The core and APB synchronizers sample both assertion and release and
+       have no bypass. ``trst_n`` stays asynchronous (*Resets*).
+     - ``resets``: each reset alone in mid-traffic, and an access in the first
+       cycle after each (planned).
+   * - S5
+     - The responder presents check C1 and then record R0. The cache's reply
+       register holds C1's reply and keeps ``chk_req_ready`` low until it
+       leaves, while the responder holds ``chk_rsp_ready`` low until R0 is
+       accepted. Neither side moves.
+     - high
+     - The responder must accept every check reply without waiting for a
+       record to be accepted, because checks and records share ``chk_req``
+       (*The responder's reply rule*). The rule binds the responder.
+     - ``model/messages.m``, no deadlock under the rule (planned). ``dac``:
+       ``chk_rsp_ready`` varied independently of record acceptance (planned).
+   * - S6
+     - The scanner reads A (key K, context C) as due and posts an action. A's
+       response retires it, and the requester issues a new operation with K
+       and C into the same slot. The action then finds K and C and retries the
+       new operation at once, or retires it as timed out when ``MAX_RETRY`` is
+       0.
+     - medium
+     - The match engine also re-checks that the entry is still due, by its
+       issue time against ``TIMEOUT``, when it serves a timeout action
+       (*Timeouts and retries*).
+     - ``model/pipeline.m`` (planned). ``timeouts``: retire an entry, re-issue
+       its key and context at once, and check that no early retry follows
+       (planned).
