@@ -328,7 +328,8 @@ APB
 ``pclk``, as AMBA APB3. Every access takes at least four ``pclk`` cycles,
 because the registers live in ``clk`` and each access crosses there and back.
 An address that names no register reads zero and completes with
-``apb_pslverr``. Word addresses only; ``apb_paddr[1:0]`` is ignored.
+``apb_pslverr``. A write to a read-only register is ignored and completes
+without an error. Word addresses only; ``apb_paddr[1:0]`` is ignored.
 
 TAP, scan and test
 ~~~~~~~~~~~~~~~~~~
@@ -637,7 +638,7 @@ down r1 w0; down r0. When it starts, ``req_ready``, ``rsp_ready`` and
 cache are emptied as by a core reset. Outstanding entries are lost without a
 completion, and pending reservations are lost, so MBIST is run with the block
 idle. Beats already in the completion and retry queues are kept and leave as
-usual. Registers and counters keep their values. The done and fail bits stay
+usual. Check replies not yet taken are dropped, because the cache is emptied. Registers and counters keep their values. The done and fail bits stay
 until the next start or a core reset. A start while MBIST runs is ignored.
 
 Resets of one domain
@@ -666,6 +667,16 @@ Resets of one domain
      - Resets the TAP to Test-Logic-Reset with IDCODE selected. A running
        MBIST goes on, and its status stays readable.
 
+The ready outputs are flops, so they fall at the edge at which the core
+enters reset. A beat accepted at exactly that edge is discarded with the rest of
+the state. The same holds for the edge at which MBIST starts.
+
 After a reset ends, each port may be used in the first cycle in which it is
 ready. The ready outputs rise no earlier than the cycle after the core leaves
 reset.
+
+The core side of the APB crossing reports reset for 64 core cycles after the
+core leaves reset, and until it sees the APB request low. An APB access that
+starts in that time completes with ``apb_pslverr``, so software waits at least
+64 core cycles and two ``pclk`` cycles after ``rst_n`` rises before it uses the
+registers.
