@@ -1,0 +1,18 @@
+# Functional mode
+
+set mode func
+set clk_period 1250
+source constraints/clocks.sdc
+
+# Test controls are tied low in functional use
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# MBIST mux select held low. It is the sequencer's run register, whose flop has only an inverted output.
+set_case_analysis 1 [get_pins {u_mbist.run$*/QN}]
+
+source constraints/boundary.sdc
+source constraints/west.sdc
+source constraints/east.sdc
+source constraints/south.sdc
+source constraints/crossings.sdc
