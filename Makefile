@@ -1,0 +1,225 @@
+# ort: synthesis, layout and checks
+#
+# Stages are redone when the content of their inputs or settings changes:
+# each stage has a key file (scripts/stage_key.sh) that is rewritten only
+# then, and the stage's result depends on that key alone.
+
+include tools/tools.mk
+
+DESIGN = ort
+NUM_BANKS ?= 8
+THREADS ?= 4
+BANKS ?= 6 8 10
+
+BUILD = build/ort
+KEYS = $(BUILD)/keys
+SYNTH_DIR = $(BUILD)/synth
+FLOW_WORK = $(BUILD)/flow
+RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+LOGS = $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+FLOW_SDC ?= constraints/flow.sdc
+SDC_FILES = $(FLOW_SDC) $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_SDC_DIR = /opt/signoff
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LIB_KINDS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+	SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_KINDS)))) $(MACRO_LIBS)
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4
+# has no scan twin, and SDFL (falling edge) is no twin of SDFH.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_*
+FLOW_CONFIG = $(abspath flow/config.mk)
+FLOW_FILES = flow/config.mk flow/die_size.tcl flow/floorplan.tcl flow/scan_util.tcl flow/scan_swap.tcl flow/pdn.tcl
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) SDC_FILE=$(FLOW_SDC) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_FLOW_ARGS)
+
+.PHONY: all synth floorplan place place-timing place-congestion cts route route-timing final ci-flow trial-synth \
+	check-floorplan check-floorplan-fault flow-checks flow-checks-fault equivalence equivalence-fault \
+	clean-flow FORCE
+
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(KEYS)/synth.key: FORCE
+	@scripts/stage_key.sh $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_KEY_FILES) -- \
+		NUM_BANKS=$(NUM_BANKS) "$(SLOW_LIBS)"
+
+# The RTL is copied first, so that the equivalence check later reads the
+# same text that synthesis read.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(KEYS)/synth.key
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -A6 '^registers' $(SYNTH_DIR)/synth.log
+	python3 scripts/cell_count.py $@ | tee $(SYNTH_DIR)/cell_count.txt
+
+# Trial synthesis at several bank counts: make trial-synth BANKS="6 8 10"
+trial-synth:
+	@for banks in $(BANKS); do \
+		$(MAKE) --no-print-directory synth NUM_BANKS=$$banks SYNTH_DIR=$(BUILD)/trial/banks_$$banks \
+			KEYS=$(BUILD)/trial/keys_$$banks > /dev/null || exit 1; \
+		printf 'NUM_BANKS %s: ' $$banks; tr '\n' ' ' < $(BUILD)/trial/banks_$$banks/cell_count.txt; echo; \
+	done
+
+# Floorplan, macros, pins, scan flops and power grid
+floorplan: $(BUILD)/floorplan/$(DESIGN).def
+
+$(KEYS)/floorplan.key: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	@scripts/stage_key.sh $@ $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILES) $(FLOW_FILES) tools/tools.mk -- \
+		"$(FLOW_DONT_USE)"
+
+$(BUILD)/floorplan/$(DESIGN).def: $(KEYS)/floorplan.key
+	rm -rf $(FLOW_WORK) $(BUILD)/floorplan $(BUILD)/place
+	mkdir -p $(RESULTS) $(BUILD)/floorplan
+	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(RESULTS)/2_0_floorplan_start.def $@
+
+# Global placement, scan stitching, detailed placement
+place: $(BUILD)/place/$(DESIGN).def
+
+$(KEYS)/place.key: $(BUILD)/floorplan/$(DESIGN).def FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/floorplan.key flow/scan_stitch.tcl -- 
+
+$(BUILD)/place/$(DESIGN).def: $(KEYS)/place.key
+	rm -rf $(BUILD)/place
+	mkdir -p $(BUILD)/place
+	$(ORFS) do-place
+	cp $(RESULTS)/scan_chains.def $(BUILD)/place/scan_chains.def
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@.tmp VERILOG_FILE=$(BUILD)/place/$(DESIGN).v \
+		$(LAYOUT_RUN) flow/export.tcl > $(BUILD)/place/export.log
+	mv $@.tmp $@
+
+# Timing in each mode, setup at the slow corner and hold at the fast one
+MODES = func shift mbist jtag
+define mode_timing
+	@for mode in $(MODES); do \
+		TIMING_STAGE=$(1) MODE_SDC=$(abspath constraints/$$mode.sdc) \
+			$(ORFS) run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1)_$$mode \
+			> $(2)/timing_$$mode.rpt 2>&1; \
+		printf '%-6s ' $$mode; grep -h '^worst slack\|^tns' $(2)/timing_$$mode.rpt | tr '\n' ' '; echo; \
+	done
+endef
+
+place-timing: $(BUILD)/place/$(DESIGN).def
+	$(call mode_timing,3_place,$(BUILD)/place)
+
+route-timing: $(BUILD)/route/done
+	$(call mode_timing,5_route,$(BUILD)/route)
+
+# Global route of the placed design, for the congestion in the macro channels
+place-congestion: $(BUILD)/place/$(DESIGN).def
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/congestion.tcl) RUN_LOG_NAME_STEM=congestion > $(BUILD)/place/congestion.log 2>&1
+	sed -n '/Final congestion report/,/Tightest area/p' $(BUILD)/place/congestion.log
+	cp $(REPORTS)/place_congestion.rpt $(BUILD)/place/congestion.rpt
+
+# Clock tree, routing and the final layout
+cts: $(BUILD)/cts/done
+
+$(KEYS)/cts.key: $(BUILD)/place/$(DESIGN).def FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/place.key flow/post_cts.tcl --
+
+$(BUILD)/cts/done: $(KEYS)/cts.key
+	mkdir -p $(BUILD)/cts
+	$(ORFS) do-cts
+	touch $@
+
+route: $(BUILD)/route/done
+
+$(KEYS)/route.key: $(BUILD)/cts/done FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/cts.key --
+
+$(BUILD)/route/done: $(KEYS)/route.key
+	mkdir -p $(BUILD)/route
+	$(ORFS) do-route
+	touch $@
+
+final: $(BUILD)/final/$(DESIGN).def
+
+$(KEYS)/final.key: $(BUILD)/route/done FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/route.key flow/pre_final.tcl --
+
+$(BUILD)/final/$(DESIGN).def: $(KEYS)/final.key
+	rm -rf $(BUILD)/final
+	mkdir -p $(BUILD)/final
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/$(DESIGN).gds
+	cp $(RESULTS)/scan_chains.def $(BUILD)/final/scan_chains.def
+	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$@.tmp VERILOG_FILE=$(BUILD)/final/$(DESIGN).v \
+		$(LAYOUT_RUN) flow/export.tcl > $(BUILD)/final/export.log
+	mv $@.tmp $@
+
+# CI: synthesis and placement, then the checks of the placed design
+ci-flow: place flow-checks check-floorplan equivalence
+	@echo "ci-flow: placed DEF for the early sign-off run: $(BUILD)/place/$(DESIGN).def"
+
+flow-checks: $(BUILD)/place/$(DESIGN).def
+	rm -f $(REPORTS)/ci_checks.rpt
+	-$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks > $(BUILD)/place/ci_checks.log 2>&1
+	grep -h '^fail' $(REPORTS)/ci_checks.rpt || true
+	grep -q '^result: pass' $(REPORTS)/ci_checks.rpt
+
+CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py --start $(RESULTS)/2_0_floorplan_start.def
+check-floorplan: $(BUILD)/place/$(DESIGN).def
+	$(CHECK_FLOORPLAN) --placed $< --chains $(BUILD)/place/scan_chains.def --config flow/config.mk \
+		> $(BUILD)/place/check_floorplan.log 2>&1 || { grep -v '^\[INFO' $(BUILD)/place/check_floorplan.log; exit 1; }
+	grep -v '^\[INFO\|^     macro' $(BUILD)/place/check_floorplan.log | tail -12
+
+# The check must fail on a macro turned R180 and on signals allowed onto M8
+check-floorplan-fault: $(BUILD)/place/$(DESIGN).def
+	mkdir -p $(BUILD)/fault
+	sed '0,/fakeram_256x64 + FIXED ( [0-9]* [0-9]* ) [NF]*/s//&_TURNED/;s/ ) [NF]*_TURNED/ ) S/' $< > $(BUILD)/fault/turned.def
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/fault/config.mk
+	! $(CHECK_FLOORPLAN) --placed $(BUILD)/fault/turned.def --chains $(BUILD)/place/scan_chains.def \
+		--config flow/config.mk > $(BUILD)/fault/turned.log 2>&1
+	grep -q 'FLOORPLAN CHECK FAIL' $(BUILD)/fault/turned.log
+	grep '^MISS' $(BUILD)/fault/turned.log
+	! $(CHECK_FLOORPLAN) --placed $< --chains $(BUILD)/place/scan_chains.def \
+		--config $(BUILD)/fault/config.mk > $(BUILD)/fault/config.log 2>&1
+	grep -q 'FLOORPLAN CHECK FAIL' $(BUILD)/fault/config.log
+	grep '^MISS' $(BUILD)/fault/config.log
+	@echo "check-floorplan-fault: both faults were found"
+
+# The CI checks must fail on an SDC that names a missing port and leaves the
+# west ports without budgets
+flow-checks-fault: $(BUILD)/place/$(DESIGN).def
+	mkdir -p $(BUILD)/fault/reports
+	sed 's#^source constraints/west.sdc#set_output_delay 100 -clock clk [get_ports no_such_port]#' \
+		$(FLOW_SDC) > $(BUILD)/fault/flow.sdc
+	-$(ORFS) ORT_SDC_FILE=$(abspath $(BUILD)/fault/flow.sdc) REPORTS_DIR=$(BUILD)/fault/reports run \
+		RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks_fault > $(BUILD)/fault/ci_checks.log 2>&1
+	grep '^fail' $(BUILD)/fault/reports/ci_checks.rpt
+	grep -q '^result: fail' $(BUILD)/fault/reports/ci_checks.rpt
+	@echo "flow-checks-fault: the faults were found"
+
+# The equivalence check must fail on the placed netlist with one AND turned OR
+equivalence-fault: $(BUILD)/place/$(DESIGN).def
+	mkdir -p $(BUILD)/fault
+	sed '0,/ AND2x2_ASAP7_75t_R \(_[0-9]*_\) /s// OR2x2_ASAP7_75t_R \1 /' $(BUILD)/place/$(DESIGN).v \
+		> $(BUILD)/fault/altered.v
+	status=0; $(EQUIV_CMD) $(BUILD)/fault/equivalence $(BUILD)/fault/altered.v $(SYNTH_DIR)/stages \
+		$(NUM_BANKS) "$(SLOW_LIBS)" $(SYNTH_RTL) || status=$$?; test $$status -eq 1
+	@echo "equivalence-fault: the altered netlist was found different"
+
+equivalence: $(BUILD)/place/$(DESIGN).def
+	$(EQUIV_CMD) $(BUILD)/equivalence $(BUILD)/place/$(DESIGN).v $(SYNTH_DIR)/stages $(NUM_BANKS) \
+		"$(SLOW_LIBS)" $(SYNTH_RTL)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

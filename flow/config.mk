@@ -1,0 +1,49 @@
+# Layout settings for ort on ASAP7, read by OpenROAD-flow-scripts
+
+export DESIGN_NAME = ort
+export DESIGN_NICKNAME = ort
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export SDC_FILE ?= constraints/flow.sdc
+# SDC_FILE is cleared after synthesis; the post-CTS hook reads this one
+export ORT_SDC_FILE = $(abspath $(SDC_FILE))
+
+# Cells and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan: outline, macros and pins are set by our scripts
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/die_size.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# Clock tree: repair runs in our hook, after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# Routing layers: signals on M2 to M7, M8 and M9 for the supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/pre_final.tcl
