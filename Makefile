@@ -7,11 +7,11 @@
 include tools/tools.mk
 
 DESIGN = ort
-NUM_BANKS ?= 8
+NUM_BANKS ?= 9
 THREADS ?= 4
 BANKS ?= 6 8 10
 
-BUILD = build/ort
+BUILD ?= build/ort
 KEYS = $(BUILD)/keys
 SYNTH_DIR = $(BUILD)/synth
 FLOW_WORK = $(BUILD)/flow
@@ -41,7 +41,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) SDC_FILE=$(FLOW_SDC) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place place-timing place-congestion cts route route-timing final ci-flow trial-synth \
+.PHONY: all synth floorplan place place-timing place-congestion cts grt grt-timing route route-timing eco \
+	eco-timing final final-timing picture handoff signoff ci-flow trial-synth \
 	check-floorplan check-floorplan-fault flow-checks flow-checks-fault equivalence equivalence-fault \
 	clean-flow FORCE
 
@@ -104,22 +105,19 @@ $(BUILD)/place/$(DESIGN).def: $(KEYS)/place.key
 		$(LAYOUT_RUN) flow/export.tcl > $(BUILD)/place/export.log
 	mv $@.tmp $@
 
-# Timing in each mode, setup at the slow corner and hold at the fast one
+# Timing in each mode at both corners
 MODES = func shift mbist jtag
 define mode_timing
 	@for mode in $(MODES); do \
 		TIMING_STAGE=$(1) MODE_SDC=$(abspath constraints/$$mode.sdc) \
 			$(ORFS) run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1)_$$mode \
 			> $(2)/timing_$$mode.rpt 2>&1; \
-		printf '%-6s ' $$mode; grep -h '^worst slack\|^tns' $(2)/timing_$$mode.rpt | tr '\n' ' '; echo; \
+		printf '%-6s ' $$mode; grep -h '^worst slack\|^tns\|^hold buffers' $(2)/timing_$$mode.rpt | tr '\n' ' '; echo; \
 	done
 endef
 
 place-timing: $(BUILD)/place/$(DESIGN).def
 	$(call mode_timing,3_place,$(BUILD)/place)
-
-route-timing: $(BUILD)/route/done
-	$(call mode_timing,5_route,$(BUILD)/route)
 
 # Global route of the placed design, for the congestion in the macro channels
 place-congestion: $(BUILD)/place/$(DESIGN).def
@@ -127,41 +125,135 @@ place-congestion: $(BUILD)/place/$(DESIGN).def
 	sed -n '/Final congestion report/,/Tightest area/p' $(BUILD)/place/congestion.log
 	cp $(REPORTS)/place_congestion.rpt $(BUILD)/place/congestion.rpt
 
-# Clock tree, routing and the final layout
+# Clock tree, with the SRAM clocks moved ahead of the registers
 cts: $(BUILD)/cts/done
 
 $(KEYS)/cts.key: $(BUILD)/place/$(DESIGN).def FORCE
-	@scripts/stage_key.sh $@ $(KEYS)/place.key flow/post_cts.tcl --
+	@scripts/stage_key.sh $@ $(KEYS)/place.key flow/post_cts.tcl flow/macro_clock.tcl --
 
 $(BUILD)/cts/done: $(KEYS)/cts.key
+	rm -rf $(BUILD)/cts
 	mkdir -p $(BUILD)/cts
 	$(ORFS) do-cts
+	grep '^Macro clock' $(LOGS)/4_1_cts.log | tee $(BUILD)/cts/macro_clock.txt
 	touch $@
 
-route: $(BUILD)/route/done
+# Global route and its repair: ideas are judged here, before detailed routing
+grt: $(BUILD)/grt/done
 
-$(KEYS)/route.key: $(BUILD)/cts/done FORCE
+$(KEYS)/grt.key: $(BUILD)/cts/done FORCE
 	@scripts/stage_key.sh $@ $(KEYS)/cts.key --
 
-$(BUILD)/route/done: $(KEYS)/route.key
-	mkdir -p $(BUILD)/route
-	$(ORFS) do-route
+$(BUILD)/grt/done: $(KEYS)/grt.key
+	rm -rf $(BUILD)/grt
+	mkdir -p $(BUILD)/grt
+	$(ORFS) do-5_1_grt
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/5_1_grt.log | tail -16 > $(BUILD)/grt/congestion.txt
 	touch $@
 
+grt-timing: $(BUILD)/grt/done
+	$(call mode_timing,5_1_grt,$(BUILD)/grt)
+
+# Detailed routing and fill
+route: $(BUILD)/route/done
+
+$(KEYS)/route.key: $(BUILD)/grt/done FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/grt.key --
+
+$(BUILD)/route/done: $(KEYS)/route.key
+	rm -rf $(BUILD)/route
+	mkdir -p $(BUILD)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route-timing: $(BUILD)/route/done
+	$(call mode_timing,5_3_fillcell,$(BUILD)/route)
+
+# ECO on the routed database: repair on extracted parasitics and route the
+# changed nets again. It reads the routed stage before fill and writes the
+# database that the final stage reads.
+eco: $(BUILD)/eco/done
+
+$(KEYS)/eco.key: $(BUILD)/route/done FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/route.key flow/eco.tcl --
+
+$(BUILD)/eco/done: $(KEYS)/eco.key
+	rm -rf $(BUILD)/eco
+	mkdir -p $(BUILD)/eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco/eco.log 2>&1 \
+		|| { tail -30 $(BUILD)/eco/eco.log; exit 1; }
+	grep '^ECO' $(BUILD)/eco/eco.log
+	touch $@
+
+eco-timing: $(BUILD)/eco/done
+	$(call mode_timing,5_route,$(BUILD)/eco)
+
+# Final database, DEF, netlist and GDS
 final: $(BUILD)/final/$(DESIGN).def
 
-$(KEYS)/final.key: $(BUILD)/route/done FORCE
-	@scripts/stage_key.sh $@ $(KEYS)/route.key flow/pre_final.tcl --
+$(KEYS)/final.key: $(BUILD)/eco/done FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/eco.key flow/pre_final.tcl flow/export.tcl --
 
 $(BUILD)/final/$(DESIGN).def: $(KEYS)/final.key
 	rm -rf $(BUILD)/final
 	mkdir -p $(BUILD)/final
+	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/$(DESIGN).gds
 	cp $(RESULTS)/scan_chains.def $(BUILD)/final/scan_chains.def
 	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$@.tmp VERILOG_FILE=$(BUILD)/final/$(DESIGN).v \
 		$(LAYOUT_RUN) flow/export.tcl > $(BUILD)/final/export.log
 	mv $@.tmp $@
+
+final-timing: $(BUILD)/final/$(DESIGN).def
+	$(call mode_timing,6_final,$(BUILD)/final)
+
+# Picture of the final layout for the README (generated, committed)
+picture: $(BUILD)/final/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=doc/layout.png \
+		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	@echo "picture: doc/layout.png"
+
+# Hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist,
+# SDC per mode, scan chains and the TAP instructions
+HANDOFF = $(BUILD)/handoff
+CORNER_NAMES = slow fast
+
+handoff: $(HANDOFF)/done
+
+$(HANDOFF)/done: $(BUILD)/final/$(DESIGN).def flow/views.tcl flow/mode_sdc.tcl scripts/tap_instructions.py doc/interface.rst
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc
+	for corner in $(CORNER_NAMES); do \
+		VIEW_CORNER=$$corner VIEW_SDC=$(abspath constraints/func.sdc) VIEW_DIR=$(abspath $(HANDOFF)) \
+			$(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			> $(HANDOFF)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(HANDOFF)/
+	cp $(BUILD)/final/scan_chains.def $(HANDOFF)/$(DESIGN)_scan_chains.def
+	for mode in $(MODES); do \
+		MODE_SDC=$(abspath constraints/$$mode.sdc) OUTPUT_SDC=$(abspath $(HANDOFF))/sdc/$(DESIGN)_$$mode.sdc \
+			$(ORFS) run RUN_SCRIPT=$(abspath flow/mode_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$$mode \
+			> $(HANDOFF)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/tap_instructions.py doc/interface.rst > $(HANDOFF)/$(DESIGN)_tap_instructions.txt
+	cd $(HANDOFF) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_*.lib $(DESIGN)_*.spef \
+		$(DESIGN)_scan_chains.def $(DESIGN)_tap_instructions.txt sdc/*.sdc
+	touch $@
+
+# The whole sign-off: every result rebuilt from the sources, the sign-off
+# command, and the project's own checks of the final netlist
+SIGNOFF_OUT = $(BUILD)/signoff
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory final BUILD=$(BUILD)
+	status=0; \
+	signoff run signoff/ort.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/main || status=1; \
+	signoff run signoff/ort.toml -D build=$(BUILD) -D workload=mbist -j $(THREADS) --out $(SIGNOFF_OUT)/mbist || status=1; \
+	$(MAKE) --no-print-directory check-own CHECK_STAGE=final BUILD=$(BUILD) || status=1; \
+	exit $$status
 
 # CI: synthesis and placement, then the checks of the placed design
 ci-flow: place flow-checks check-floorplan equivalence
@@ -221,5 +313,7 @@ equivalence: $(BUILD)/place/$(DESIGN).def
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
 
 FORCE:

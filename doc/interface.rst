@@ -40,8 +40,10 @@ Clocks and resets
 
 ``rst_n`` and ``presetn`` are each sampled by a two-flop synchronizer in their
 own domain, for assertion and for release, so the logic behind them sees a
-synchronous reset. The core is therefore in reset from the second rising edge
-of ``clk`` after ``rst_n`` falls until the second rising edge after it rises.
+synchronous reset. The synchronizer's output changes at the second rising
+edge of ``clk`` after ``rst_n`` changes, and the logic behind it takes its
+reset values at the third. The core is in reset from the third rising edge
+after ``rst_n`` falls until the third after it rises.
 Synchronizing the assertion as well keeps a reset edge from reaching the
 registers at an arbitrary point of the cycle, in test mode too. The synchronizers
 have no bypass. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 asks.
@@ -360,9 +362,9 @@ The same fold serves the cache, over its 60-bit key in four 16-bit chunks, the
 chunk ``i`` rotated left by ``5 * i`` (the last chunk padded with zeros). The set
 is ``h[7:0]``.
 
-For example, with ``NUM_BANKS`` = 8, the key 0x123456 gives c0 = 0x3456,
+For example, with ``NUM_BANKS`` = 9, the key 0x123456 gives c0 = 0x3456,
 c1 = 0x0012 rotated left by 5 = 0x0240, h = 0x3616, index 0x16 and bank
-(0x36 * 8) >> 8 = 1.
+(0x36 * 9) >> 8 = 1.
 
 Entries and capacity
 ~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +379,9 @@ request takes it again.
 
 A request waits in the insert window while its home is busy and no overflow
 entry is free. Other requests in the window may pass it. The window holds four
-requests, and ``req_ready`` falls when it is full. The wait is counted in
+requests. Ahead of it the request passes a two-entry skid, a decode register
+and a staging register, so up to eight requests are accepted before
+``req_ready`` falls. The wait is counted in
 ``OVF_FULL``.
 
 Matching a response
@@ -392,10 +396,11 @@ with no completion and counted in ``UNMATCHED``. That is the outcome for a late
 response after a timed-out retire, a duplicate response, and a response that
 overtakes its own request.
 
-A request is visible to responses from the cycle its entry is written. That
-is at most 8 cycles after ``req_ready`` accepted it, while the window is not
-blocked by a full overflow table and the response port is not saturated on
-its bank. A response that arrives earlier is unmatched. The requester must not
+A request is visible to responses from the cycle its entry is written. For
+a request that finds the insert path empty that is at most 8 cycles after
+``req_ready`` accepted it. Each request with a busy home ahead of it in the
+window adds up to 5 cycles, and a window blocked by a full overflow table adds
+the time until an overflow entry is freed. A response that arrives earlier is unmatched. The requester must not
 release a request onto the network earlier than that.
 
 Responses are retired in the order they were accepted, and each completion
@@ -405,7 +410,7 @@ Timeouts and retries
 ~~~~~~~~~~~~~~~~~~~~
 
 Time in the table is counted in ticks of ``TICK_DIV`` core cycles, in a 10-bit
-counter. An entry's issue time is the tick at which it was stored or last
+counter that starts at 0 when the core leaves reset. MBIST does not reset it. An entry's issue time is the tick at which it was stored or last
 retried. It is due when ``(now - issue_time) mod 1024 >= TIMEOUT``. ``TIMEOUT``
 is at most 511. An entry is visited at least once a sweep, so its age cannot
 wrap as long as a whole sweep is shorter than ``1024 - TIMEOUT`` ticks.
@@ -413,8 +418,10 @@ Software must keep
 ``SCAN_PACE x (NUM_BANKS x 256 + 512) < (1024 - TIMEOUT) x TICK_DIV``. At the
 reset values a sweep takes 10,240 cycles against a bound of 659,200.
 
-The scanner sweeps every valid entry, home and overflow, one visit every
-``SCAN_PACE`` cycles. A due entry is handed to the match engine, which walks its
+The scanner sweeps the table, home entries then overflow entries. It passes a
+free entry in one cycle, without a bank access, and reads a valid entry at most
+once every ``SCAN_PACE`` cycles, in a cycle its bank is idle. A whole sweep
+therefore takes at most ``SCAN_PACE x (NUM_BANKS x 256 + 512)`` cycles. A due entry is handed to the match engine, which walks its
 chain from the home and acts only if the entry still holds the same key and
 context and is still due. A posted action is served ahead of the next
 response, so a response flood cannot starve it. It then does one of three things:
@@ -596,8 +603,8 @@ value given. Counters are 32 bits, wrap, and are cleared by any write.
      - Bit 0 done, bit 1 running, bits 2 + *i*: fail bit of macro *i*
 
 Macro numbers, for the fail bits of MBIST: home banks 0 to ``NUM_BANKS`` - 1,
-then the overflow banks, then the cache ways 0 and 1. At 8 banks that is
-H0 to H7 as 0 to 7, O0 and O1 as 8 and 9, D0 and D1 as 10 and 11.
+then the overflow banks, then the cache ways 0 and 1. At the block's 9 banks
+that is H0 to H8 as 0 to 8, O0 and O1 as 9 and 10, D0 and D1 as 11 and 12.
 
 TAP
 ---
@@ -668,7 +675,7 @@ Resets of one domain
        MBIST goes on, and its status stays readable.
 
 The ready outputs are flops, so they fall at the edge at which the core
-enters reset. A beat accepted at exactly that edge is discarded with the rest of
+enters reset, the third after ``rst_n`` falls. A beat accepted at exactly that edge is discarded with the rest of
 the state. The same holds for the edge at which MBIST starts.
 
 After a reset ends, each port may be used in the first cycle in which it is

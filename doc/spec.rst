@@ -64,7 +64,7 @@ These names are used by the sign-off limits and do not change.
      - ``req_``, ``rty_`` (west), ``rsp_``, ``cpl_`` (east), ``chk_``,
        ``apb_``, ``tms``, ``tdi``, ``tdo``, ``scan_``, ``test_mode`` (south)
    * - Size parameter
-     - ``NUM_BANKS`` on ``ort``, 8 planned, 6 to 10 allowed
+     - ``NUM_BANKS`` on ``ort``, 8 planned, 6 to 10 allowed, 9 chosen
 
 Units
 -----
@@ -350,9 +350,9 @@ The timeout unit counts ticks of ``TICK_DIV`` core cycles in a 10-bit counter.
 An entry's issue time is the tick at which it was stored or last retried, and
 it is due when ``(now - issue_time) mod 1024 >= TIMEOUT``.
 
-The scanner only reads. It visits valid entries, home and overflow, one visit
-every ``SCAN_PACE`` cycles, skips free entries by their valid bits, and reads an
-entry in an idle cycle of its bank. When an entry is due, it posts a timeout
+The scanner only reads. It passes free entries at one a cycle by their valid
+bits, reads a valid entry, home or overflow, at most once every ``SCAN_PACE``
+cycles, and reads only in an idle cycle of its bank. When an entry is due, it posts a timeout
 action (home, slot, key and context) to the match engine. The match engine
 serves a posted action ahead of the next response, so that a flood of
 responses cannot hold timeouts off. It walks from the home to the slot under
@@ -582,8 +582,9 @@ Resets
 ``rst_n`` and ``presetn`` are each sampled by a two-flop synchronizer
 (``ort_rst_sync``) in their own domain, for assertion and for release alike.
 The logic behind them uses a synchronous reset, because ASAP7's scan flops
-have no reset pin. The core is in reset from the second rising edge of ``clk``
-after ``rst_n`` falls until the second rising edge after it rises.
+have no reset pin. The synchronizer's output changes at the second rising
+edge of ``clk`` after ``rst_n`` changes, so the core is in reset from the third
+rising edge after ``rst_n`` falls until the third after it rises.
 
 The synchronizers have no bypass, in test mode either. We chose this so that
 no reset edge ever reaches thousands of flops at an arbitrary point of an
@@ -1012,7 +1013,13 @@ the TAP's status register and the floorplan follow it.
      - 1,810
 
 Cell areas scale from 7,000 um2 at 47,000 cells. All figures in this table are
-estimates until trial synthesis.
+estimates from the plan.
+
+Trial synthesis gave 40,883, 47,087, 51,793 and 54,494 cells at 6, 8, 9 and 10
+banks (the trial-synthesis record in ``runs/``). Nine banks come nearest
+50,000, so the block is built with ``NUM_BANKS`` = 9 and 13 macros. The figures
+elsewhere in this document that are given at 8 banks are the plan's, and the
+floorplan script and MBIST follow the bank count.
 
 Verification
 ------------

@@ -1,6 +1,6 @@
 // Outstanding-operation tracker of one NIC port
 module ort #(
-    parameter NUM_BANKS = 8
+    parameter NUM_BANKS = 9
 ) (
     input          clk,
     input          rst_n,
