@@ -415,13 +415,17 @@ retried. It is due when ``(now - issue_time) mod 1024 >= TIMEOUT``. ``TIMEOUT``
 is at most 511. An entry is visited at least once a sweep, so its age cannot
 wrap as long as a whole sweep is shorter than ``1024 - TIMEOUT`` ticks.
 Software must keep
-``SCAN_PACE x (NUM_BANKS x 256 + 512) < (1024 - TIMEOUT) x TICK_DIV``. At the
-reset values a sweep takes 10,240 cycles against a bound of 659,200.
+``max(SCAN_PACE, 3) x (NUM_BANKS x 256 + 512) < (1024 - TIMEOUT) x TICK_DIV``
+with room for the waits. At the reset values a sweep of a full table takes
+about 11,300 cycles against a bound of 659,200.
 
 The scanner sweeps the table, home entries then overflow entries. It passes a
 free entry in one cycle, without a bank access, and reads a valid entry at most
-once every ``SCAN_PACE`` cycles, in a cycle its bank is idle. A whole sweep
-therefore takes at most ``SCAN_PACE x (NUM_BANKS x 256 + 512)`` cycles. A due entry is handed to the match engine, which walks its
+once every ``SCAN_PACE`` cycles, in a cycle its bank is idle. A valid entry
+costs at least 3 cycles, since one read is in flight at a time, and a due entry
+waits until the match engine takes its action. At the reset values a sweep of a
+full table takes about ``4 x (NUM_BANKS x 256 + 512)`` cycles plus those
+waits. A due entry is handed to the match engine, which walks its
 chain from the home and acts only if the entry still holds the same key and
 context and is still due. A posted action is served ahead of the next
 response, so a response flood cannot starve it. It then does one of three things:
@@ -430,7 +434,10 @@ response, so a response flood cannot starve it. It then does one of three things
   time to ``now``, adds one to ``retries`` and sends a retry beat.
 - If ``retries < MAX_RETRY`` and the retry queue is full, it sets the issue
   time to ``now`` and sends nothing. The entry is retried at a later sweep.
-  This is counted in ``RTY_DEFER``. The sweep never waits for a full queue.
+  This is counted in ``RTY_DEFER``. The sweep never waits for a full retry
+  queue. It does wait while the match engine has not yet taken the previous
+  due entry, which can last while a full completion queue holds the match
+  engine.
 - If ``retries == MAX_RETRY``, it retires the entry with a completion of
   status 15 and zero result.
 

@@ -378,13 +378,19 @@ A valid action does one of three things:
    * - ``retries == MAX_RETRY``
      - Retire with a completion of status 15 and zero result
 
-The sweep never waits for a full retry or completion queue, and a due entry
-that cannot be retried is refreshed, so its age cannot wrap modulo 1,024
-while ``rty_ready`` is held low. ``TIMEOUT`` is at most 511 ticks for the same
-reason. A sweep must also visit every entry within 1,024 - ``TIMEOUT`` ticks,
-so software keeps ``SCAN_PACE`` x (``NUM_BANKS`` x 256 + 512) below
+The sweep never waits for a full retry queue, and a due entry that cannot be
+retried is refreshed, so its age cannot wrap modulo 1,024 while ``rty_ready``
+is held low. ``TIMEOUT`` is at most 511 ticks for the same reason. A due entry
+does wait until the match engine takes its action, because the engine has a
+one-entry action slot. An earlier version dropped the entry when the slot was
+full, and the bench found an entry that lost the slot on every sweep, since a
+sweep over an unchanged table repeats its timing. A sweep must also visit every
+entry within 1,024 - ``TIMEOUT`` ticks. A valid entry costs at least three
+cycles (one scanner read in flight), so software keeps
+max(``SCAN_PACE``, 3) x (``NUM_BANKS`` x 256 + 512) well below
 (1,024 - ``TIMEOUT``) x ``TICK_DIV`` cycles. At the reset values a full sweep
-takes 2,560 x 4 = 10,240 cycles, under 13 ticks of 800 cycles, against 824.
+of 2,816 entries takes about 11,300 cycles, about 14 ticks of 800 cycles,
+against 824.
 
 With the reset values a tick is 1 us, so an operation that never gets a
 response is retried after about 200 us, 400 us and 600 us, and retired with a

@@ -376,6 +376,7 @@ module ort #(
     wire [8:0]  post_target_slot;
     wire [23:0] post_key;
     wire [14:0] post_context;
+    wire        post_ready;
 
     ort_timeout #(
         .NUM_BANKS(NUM_BANKS)
@@ -410,7 +411,8 @@ module ort #(
         .post_target_home(post_target_home),
         .post_target_slot(post_target_slot),
         .post_key(post_key),
-        .post_context(post_context)
+        .post_context(post_context),
+        .post_ready(post_ready)
     );
 
     // Match engine
@@ -460,6 +462,7 @@ module ort #(
         .post_target_slot(post_target_slot),
         .post_key(post_key),
         .post_context(post_context),
+        .post_ready(post_ready),
         .action_valid(action_valid),
         .action_home(action_home),
         .action_blocked(action_blocked),

@@ -31,6 +31,7 @@ module ort_match #(
     input  [8:0]           post_target_slot,
     input  [23:0]          post_key,
     input  [14:0]          post_context,
+    output                 post_ready,
     output                 action_valid,
     output [11:0]          action_home,
     input                  action_blocked,
@@ -283,10 +284,10 @@ module ort_match #(
             if (take)
                 allocate <= allocate + 2'd1;
 
-            if (post_valid && (!act_valid || take_action))
-                act_valid <= 1'b1;
-            else if (take_action)
+            if (take_action)
                 act_valid <= 1'b0;
+            else if (post_valid)
+                act_valid <= 1'b1;
 
             if (take)
                 i_valid <= 1'b1;
@@ -331,7 +332,7 @@ module ort_match #(
 
     // Stage data registers
     always @(posedge clk) begin
-        if (post_valid && (!act_valid || take_action)) begin
+        if (post_valid && !act_valid) begin
             act_bank <= post_bank;
             act_index <= post_index;
             act_key <= post_key;
@@ -417,6 +418,7 @@ module ort_match #(
     // Locks
     assign lock_valid = {w_valid, c_valid, n_valid, i_valid};
     assign lock_home = {w_bank, w_index, c_bank, c_index, n_bank, n_index, i_bank, i_index};
+    assign post_ready = !act_valid;
     assign action_valid = act_valid;
     assign action_home = {act_bank, act_index};
 

@@ -1,9 +1,9 @@
 // Time base and timeout scanner. The scanner walks every home entry and then every
 // overflow slot, passes free entries without a bank access, and reads a valid one
 // in an idle bank cycle, at most one every scan_pace cycles. A due entry is posted
-// to the match engine, which checks it again and acts. An action that the match
-// engine cannot take is dropped until the next sweep, and a read lost to a hop is
-// repeated with priority over the hops.
+// to the match engine, which checks it again and acts. The word read waits while
+// the match engine's action slot is full, and a read lost to a hop is repeated
+// with priority over the hops.
 module ort_timeout #(
     parameter NUM_BANKS = 8
 ) (
@@ -43,7 +43,8 @@ module ort_timeout #(
     output                 post_target_home,
     output [8:0]           post_target_slot,
     output [23:0]          post_key,
-    output [14:0]          post_context
+    output [14:0]          post_context,
+    input                  post_ready
 );
 
     localparam [3:0] LAST_BANK = NUM_BANKS[3:0] - 4'd1;
@@ -101,9 +102,14 @@ module ort_timeout #(
     reg [8:0]  request_index;
 
     // A visit waits until no read is in flight, so the bank grant stays off the
-    // pointer's path and a lost read can take the request register again.
+    // pointer's path and a lost read can take the request register again. It
+    // also waits while the last word waits for the match engine's action slot.
+    // Dropping that word would miss the same entry on every sweep, because a
+    // sweep over an unchanged table repeats its timing.
     reg  land_valid;
-    wire visit = scanner_enable & entry_valid & (pace_count == 8'd0) & !request_valid & !land_valid;
+    reg  word_valid;
+    wire word_held = word_valid & !post_ready;
+    wire visit = scanner_enable & entry_valid & (pace_count == 8'd0) & !request_valid & !land_valid & !word_held;
     wire skip = scanner_enable & !entry_valid;
     wire advance = visit | skip;
 
@@ -141,7 +147,6 @@ module ort_timeout #(
     // Read request, landing and the word read
     reg        land_overflow;
     reg [8:0]  land_index;
-    reg        word_valid;
     reg        word_overflow;
     reg [8:0]  word_index;
     reg [23:0] word_key;
@@ -164,7 +169,7 @@ module ort_timeout #(
             else if (land_valid && read_lost)
                 request_urgent <= 1'b1;
             land_valid <= read_grant;
-            word_valid <= land_valid & !read_lost;
+            word_valid <= (land_valid & !read_lost) | word_held;
         end
     end
 
