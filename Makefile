@@ -94,7 +94,7 @@ $(BUILD)/floorplan/$(DESIGN).def: $(KEYS)/floorplan.key
 place: $(BUILD)/place/$(DESIGN).def
 
 $(KEYS)/place.key: $(BUILD)/floorplan/$(DESIGN).def FORCE
-	@scripts/stage_key.sh $@ $(KEYS)/floorplan.key flow/scan_stitch.tcl -- 
+	@scripts/stage_key.sh $@ $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/scan_enable.tcl --
 
 $(BUILD)/place/$(DESIGN).def: $(KEYS)/place.key
 	rm -rf $(BUILD)/place
@@ -243,7 +243,9 @@ $(HANDOFF)/done: $(BUILD)/final/$(DESIGN).def flow/views.tcl flow/mode_sdc.tcl s
 	touch $@
 
 # The whole sign-off: every result rebuilt from the sources, the sign-off
-# command, and the project's own checks of the final netlist
+# command, and the project's own checks of the final netlist. The MBIST
+# variant differs from the main run only in the workload that gives power,
+# so it runs the power and IR checks alone.
 SIGNOFF_OUT = $(BUILD)/signoff
 
 signoff:
@@ -251,7 +253,8 @@ signoff:
 	$(MAKE) --no-print-directory final BUILD=$(BUILD)
 	status=0; \
 	signoff run signoff/ort.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/main || status=1; \
-	signoff run signoff/ort.toml -D build=$(BUILD) -D workload=mbist -j $(THREADS) --out $(SIGNOFF_OUT)/mbist || status=1; \
+	signoff run signoff/ort.toml -D build=$(BUILD) -D workload=mbist -j $(THREADS) --only power,ir \
+		--out $(SIGNOFF_OUT)/mbist || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_STAGE=final BUILD=$(BUILD) || status=1; \
 	exit $$status
 

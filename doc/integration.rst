@@ -32,7 +32,7 @@ Hand-off
      - Final netlist, without tap and filler cells
    * - ``ort_slow.spef``, ``ort_fast.spef``
      - Parasitics of the final layout. ASAP7 has one set of extraction rules,
-       so the two files hold the same values.
+       so both come from the same extraction and differ only in node numbers.
    * - ``sdc/ort_MODE.sdc``
      - Constraints of each mode (``func``, ``shift``, ``mbist``, ``jtag``),
        written flat from the final layout

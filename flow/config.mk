@@ -36,8 +36,12 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
-# Repair
+# Repair. The ECO on the routed layout aims at less hold slack than the
+# earlier stages, because its extraction is the final one: routed hold read
+# 4 ps below sign-off's, and the earlier stages' margin there would pad
+# every scan input that meets it narrowly.
 export HOLD_SLACK_MARGIN = 20
+export ECO_HOLD_MARGIN = 5
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

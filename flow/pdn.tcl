@@ -8,16 +8,18 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. M8 and M9 straps come in VDD and VSS pairs on a 12.5 um pitch,
-# and every fourth pair lies under a column or row of bumps (50 um pitch,
-# first at 25 um from the die's lower-left), within the 16 um pad.
+# Core grid. M8 and M9 straps come in evenly spaced VDD and VSS pairs on a
+# 6.25 um pitch, and every eighth pair lies under a column or row of bumps
+# (50 um pitch, first at 25 um from the die's lower-left), within the 16 um
+# pad. Each rail takes a quarter of each layer, as the power-grid budget
+# assumes; the layers allow straps of 2 um at most, hence the fine pitch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-set mesh_pitch 12.5
-set mesh_width 2.0
-set mesh_spacing 1.0
+set mesh_pitch 6.25
+set mesh_width 1.5
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 # The offset places the center of a pair's first strap, from the core's edge
 set first_center [expr {25.0 - ($mesh_width + $mesh_spacing) / 2}]
 set m9_offset [expr {fmod($first_center - $core_left, $mesh_pitch)}]

@@ -117,6 +117,7 @@ proc release_output {block name} {
 }
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set definition {}
 set lockups 0
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -154,8 +155,17 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous_inst $inst
     lappend ordered "[$inst getName] ( IN SI ) ( OUT QN )"
   }
+  # The last flop's output may also feed the core, so the port gets a
+  # buffer of its own.
   release_output $block "scan_out\[$index\]"
-  [$block findBTerm "scan_out\[$index\]"] connect $previous_net
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  set box [$previous_inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous_net
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm Y] connect $port_net
+  [$block findBTerm "scan_out\[$index\]"] connect $port_net
 
   puts [format "Scan chain %2d: %d flops" $index [llength $chain]]
   lappend definition "- chain_$index" "  + START PIN scan_in\[$index\]" \
@@ -173,3 +183,5 @@ puts $file "SCANCHAINS $chain_count ;"
 puts $file [join $definition "\n"]
 puts $file "END SCANCHAINS"
 close $file
+
+source [file join [file dirname [info script]] scan_enable.tcl]

@@ -1,0 +1,130 @@
+Runs
+====
+
+Each run below decided something about the flow or the layout, failed ones
+included, and has a record of its own in this folder. Trial synthesis and the
+choice of ``NUM_BANKS`` are in ``trial_synthesis.rst``.
+
+Setup (WNS, TNS) and hold are the worst slack of the functional mode at the
+slow and the fast corner, from the sign-off command where the run went that
+far and from the flow's own timing otherwise. Figures marked "no wires" come
+from a flow timing script that never read its extraction back (see r04), and
+are not routed figures. Overflow counts the global router's edges over its
+adjusted capacity after repair; from r05 on, its log also shows that no edge
+was short of real tracks. DRC is the detailed router's last count of
+violations, and "deck" where the sign-off DRC deck ran as well. Area is
+standard cells and macros, as the flow's design-area report gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Area, um2
+   * - r01
+     - 2026-12-20 16:42
+     - before 5730254
+     - placed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 17,754
+   * - r02
+     - 2026-12-20 16:58
+     - before 5730254
+     - routed
+     - +34 (no wires)
+     - 0
+     - -172 (no wires)
+     - 22
+     - 0
+     - 17,946
+   * - r03
+     - 2026-12-20 17:22
+     - before 5730254
+     - GDS
+     - +169 (no wires)
+     - 0
+     - -16 (no wires)
+     - 33
+     - 0
+     - 17,975
+   * - r04
+     - 2026-12-20 18:20
+     - before 5730254
+     - GDS
+     - +107 (no wires)
+     - 0
+     - -12 (no wires)
+     - 60
+     - 0
+     - 18,025
+   * - r05
+     - 2026-12-20 18:29
+     - 105d36c and RTL in progress
+     - whole sign-off, FAIL
+     - +139
+     - 0
+     - +16
+     - 12
+     - 0, deck clean
+     - 18,115
+   * - r06
+     - 2026-12-20 19:04
+     - 45ca38f and flow in progress
+     - partial sign-off, FAIL
+     - +57
+     - 0
+     - +18
+     - 127
+     - 0
+     - 19,454
+   * - r07
+     - 2026-12-20 19:16
+     - 45ca38f and flow in progress
+     - partial sign-off (power, IR), PASS
+     - +61 (flow)
+     - 0
+     - +16 (flow)
+     - 159
+     - 0
+     - 19,518
+   * - r08
+     - 2026-12-20 19:27
+     - 45ca38f and flow in progress
+     - whole sign-off stopped; MBIST power and IR
+     - +150 (flow)
+     - 0
+     - +13 (flow)
+     - 206
+     - 0
+     - 19,504
+   * - r09
+     - 2026-12-20 20:08
+     - 45ca38f and flow in progress
+     - whole sign-off
+     - see record
+     - see record
+     - see record
+     - 187
+     - 0, see record
+     - 19,458
+   * - r10
+     - 2026-12-20 20:25
+     - 45ca38f and flow in progress
+     - global route
+     - +56 (flow)
+     - 0
+     - +20 (flow)
+     - 20
+     - not routed
+     - not measured
