@@ -319,4 +319,9 @@ clean-flow:
 
 include scripts/checks.mk
 
+# Murphi models of the protocol and the table pipeline, outside CI
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model
+
 FORCE:

@@ -8,9 +8,11 @@ the changed plan. The architecture was then changed as each row states, and
 each row names the section of the architecture where the rule now stands.
 
 The last column names the bench run (``+test=NAME``), the Murphi model (run by
-``make model``) or the run record that covers the case. "Planned" means that
-the test is specified but has not been run, and "not yet run" that no record
-exists yet.
+``make model``) or the run record that covers the case. "Passes" means that
+the bench run passed on commit a6b680c in a CI run of the whole bench, or that
+the model passed in ``make model`` (its planted faults are listed in
+``model/README.rst``). The bench runs are named as a whole: which cases each run holds is
+written in the bench, and not every case was traced to a line of it.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +33,8 @@ exists yet.
      - The scanner only reads and posts a timeout action to the match engine,
        which walks from home under its locks and unlinks (*Engines and
        ownership*, *Timeouts and retries*).
-     - ``model/pipeline.m`` (planned). ``timeouts``: timeouts at depth 2 and
-       3, then a late response and an insert to the same chain (planned).
+     - ``model/pipeline.m`` (passes). ``timeouts``: timeouts at depth 2 and
+       3, then a late response and an insert to the same chain (passes).
    * - R2
      - H3[17] is at its retry limit when its response arrives. The match hits
        in cycle t and clears valid in t + 1, while the scanner, held off bank 3
@@ -42,9 +44,9 @@ exists yet.
      - Only the match engine retires or writes back, and a timeout action acts
        only if the slot still holds the key and context it was posted for
        (*Timeouts and retries*).
-     - ``model/messages.m``, one completion per request (planned).
+     - ``model/messages.m``, one completion per request (passes).
        ``timeouts``: a response on each cycle offset around the last timeout
-       (planned).
+       (passes).
    * - R3
      - R1 hops in c1 while R2's home read returns in c2 and the compare stage
        is busy, so R2's data is lost. A single match lock moves to R2 and
@@ -53,9 +55,9 @@ exists yet.
      - A one-entry hold register for the next lookup's read data, no home read
        in the cycle after a hop, and a lock per match operation in flight until
        its last write (*Match pipeline*, *Locks*).
-     - ``model/pipeline.m`` (planned). ``hops``: back-to-back responses, the
+     - ``model/pipeline.m`` (passes). ``hops``: back-to-back responses, the
        first hopping once and twice, the second to the same and to another
-       bank (planned).
+       bank (passes).
    * - R4
      - The scanner reads O0[5] (count 2), the match hops past it, the scanner
        writes back count 3, and the match's unlink of the next entry rewrites
@@ -66,9 +68,9 @@ exists yet.
        chain, and the insert writes only free and reserved slots and home's
        pointer under a lock, so a hop needs no lock check (*Engines and
        ownership*).
-     - ``model/pipeline.m``, no stale write-back (planned). ``timeouts``:
+     - ``model/pipeline.m``, no stale write-back (passes). ``timeouts``:
        retries of an entry while later entries of its chain are matched
-       (planned).
+       (passes).
    * - R5
      - A check of atomic A misses and the responder starts it. The retried A
        is checked a cycle later, misses too, and A executes twice. The two
@@ -77,8 +79,8 @@ exists yet.
      - A miss reserves a way as pending and returns its handle, a hit on a
        pending way answers ``IN_PROGRESS``, the record completes the reserved
        way, and a pending way is never evicted (*Duplicate-atomic cache*).
-     - ``model/messages.m`` (planned). ``dac``: check, check, record, check on
-       one key, asserting at most one hit per set (planned).
+     - ``model/messages.m`` (passes). ``dac``: check, check, record, check on
+       one key, asserting at most one hit per set (passes).
    * - R6
      - With random keys the 512 overflow slots are used at about 1,650
        outstanding entries. An insert that reads and locks home H before it
@@ -88,9 +90,9 @@ exists yet.
      - Reserve the slot before the home read, hold no lock while waiting for
        anything but a bank cycle, and let other inserts pass one that waits.
        The capacity is stated (*Locks*, *Capacity*).
-     - ``model/pipeline.m``, no deadlock (planned). ``overflow``: fills the
+     - ``model/pipeline.m``, no deadlock (passes). ``overflow``: fills the
        overflow table under response traffic and checks that responses keep
-       flowing (planned).
+       flowing (passes).
    * - R7
      - TIMEOUT 200 ticks, an entry issued at tick 0, and ``rty_ready`` low from
        tick 100 to 1,200. The age read at 1,200 is 176 modulo 1,024, so the
@@ -99,7 +101,7 @@ exists yet.
      - ``TIMEOUT`` is at most 511 ticks, the sweep never stops for a full
        queue, and a due entry that cannot be retried is refreshed (*Timeouts
        and retries*).
-     - ``timeouts``: ``rty_ready`` low for more than 1,024 ticks (planned).
+     - ``timeouts``: ``rty_ready`` low for more than 1,024 ticks (passes).
    * - R8
      - The floorplan and sign-off count macros in utilization, so a core of
        9,831 + 7,000 / 0.54 = 22,794 um2 starts at 74%. The 12 um channels get
@@ -109,8 +111,8 @@ exists yet.
      - Core = (cells + macros) / 0.54, about 223 x 140 um at the estimate,
        channels of at least 15 um, and the north row clear of the cache ways
        (*Floorplan*).
-     - The floorplan check in CI (planned). The first placement's congestion
-       map in runs/ (not yet run).
+     - The floorplan check in CI (passes: 54.0% at the start, channels of
+       20 um). The congestion map of the global route in runs/ (r10).
    * - R9
      - The macros' Liberty charges 1.345 pJ a clock edge, which sign-off adds
        to the specified macro power. Twelve free-running macro clocks add
@@ -121,8 +123,8 @@ exists yet.
      - Each macro's clock is gated on its enable, the scanner is paced by
        ``SCAN_PACE``, the M8 and M9 straps are sized from a written split of
        the drop, and MBIST is judged as a workload of its own (*Power*).
-     - Sign-off's ir check on the flood workload and on the MBIST variant (not
-       yet run).
+     - Sign-off's ir check on the flood workload and on the MBIST variant
+       (r07 and r08: 0.82% and 0.90% against 2.4%).
    * - R10
      - At 47,000 cells for 8 banks and 3,000 a bank, "nearest 50,000" picks 9
        banks and 13 macros, against a floorplan and MBIST written for 12.
@@ -130,8 +132,8 @@ exists yet.
      - The macro count is ``NUM_BANKS`` + 4. MBIST and its result bits follow
        it, the floorplan script places macros by query for any count, and the
        count is chosen and recorded at trial synthesis (*Sizing*).
-     - The trial-synthesis record in runs/ for 6, 8 and 10 banks (not yet
-       run).
+     - The trial-synthesis record in runs/ for 6, 8, 9 and 10 banks. Nine
+       banks came nearest 50,000 and were chosen, with 13 macros.
    * - R11
      - The locked cell figure is 100,000 and the size check allows 1.5 times
        it, so synthesis may reach 150,000 cells.
@@ -140,7 +142,8 @@ exists yet.
        because synthesis settings alone move the count by half. The planned
        size is held by the project's own count, recorded at trial synthesis
        and in the README against 50,000.
-     - The trial-synthesis record in runs/ (not yet run).
+     - The trial-synthesis record in runs/: 50,690 cells at 9 banks after the
+       last RTL change.
    * - S1
      - Set 0x16 holds atomic A completed in way 0 and B pending in way 1. A
        check of C misses, and "the LRU way that is not pending" evicts A. A's
@@ -151,8 +154,8 @@ exists yet.
        stamp (``DAC_EPOCH``), so a result is kept while its atomic can still be
        retried. With no replaceable way the check answers ``BUSY``
        (*Replacement and epochs*).
-     - ``model/messages.m``, no second execution (planned). ``dac``: three keys
-       in one set with a short ``DAC_EPOCH`` (planned).
+     - ``model/messages.m``, no second execution (passes). ``dac``: three keys
+       in one set with a short ``DAC_EPOCH`` (passes).
    * - S2
      - Operation A (destination 5, tag 9) is retried and completes from the
        retry's response. The requester reuses destination 5, tag 9 for B at
@@ -164,8 +167,8 @@ exists yet.
        longest network and responder delay has passed (*Timeouts and
        retries*). The rule binds the requester and cannot be enforced in the
        block.
-     - ``timeouts`` checks the retry count of every completion (planned).
-       ``model/messages.m``, late responses (planned).
+     - ``timeouts`` checks the retry count of every completion (passes).
+       ``model/messages.m``, late responses (passes).
    * - S3
      - Requests A and B share home H2[40], free with no chain. A is issued as
        a single write, and B, checked only against the valid bit, still sees
@@ -176,8 +179,8 @@ exists yet.
      - Every insert, the single write included, checks the match engine's
        locks and the other inserts' locks on its home index before its first
        bank access (*Locks*).
-     - ``model/pipeline.m`` (planned). ``chains``: inserts into chains left
-       behind, and ``random`` (planned).
+     - ``model/pipeline.m`` (passes). ``chains``: inserts into chains left
+       behind, and ``random`` (passes).
    * - S4
      - In ``jtag`` mode the plan bypassed the reset synchronizers, so the
        tester's release of ``rst_n`` at any time reached about 9,000 flops
@@ -188,7 +191,7 @@ exists yet.
      - The core and APB synchronizers sample both assertion and release and
        have no bypass. ``trst_n`` stays asynchronous (*Resets*).
      - ``resets``: each reset alone in mid-traffic, and an access in the first
-       cycle after each (planned).
+       cycle after each (passes).
    * - S5
      - The responder presents check C1 and then record R0. The cache's reply
        register holds C1's reply and keeps ``chk_req_ready`` low until it
@@ -198,8 +201,8 @@ exists yet.
      - The responder must accept every check reply without waiting for a
        record to be accepted, because checks and records share ``chk_req``
        (*The responder's reply rule*). The rule binds the responder.
-     - ``model/messages.m``, no deadlock under the rule (planned). ``dac``:
-       ``chk_rsp_ready`` varied independently of record acceptance (planned).
+     - ``model/messages.m``, no deadlock under the rule (passes). ``dac``:
+       ``chk_rsp_ready`` varied independently of record acceptance (passes).
    * - S6
      - The scanner reads A (key K, context C) as due and posts an action. A's
        response retires it, and the requester issues a new operation with K
@@ -210,6 +213,6 @@ exists yet.
      - The match engine also re-checks that the entry is still due, by its
        issue time against ``TIMEOUT``, when it serves a timeout action
        (*Timeouts and retries*).
-     - ``model/pipeline.m`` (planned). ``timeouts``: retire an entry, re-issue
+     - ``model/pipeline.m`` (passes). ``timeouts``: retire an entry, re-issue
        its key and context at once, and check that no early retry follows
-       (planned).
+       (passes).
