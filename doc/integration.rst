@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``ort`` is delivered as a hard macro for the chip top, one per port of the
-NIC. It is a rectangle about 228 x 143 um, 1.6 wide to 1 high, with every pin
+NIC. It is a rectangle about 235 x 147 um, 1.6 wide to 1 high, with every pin
 on its edge and its supply taken from the bump array above it. The block uses
 every metal layer, M1 to M7 for signals and M8 and M9 for its supply mesh, so
 the top routes no signal across it.
@@ -64,9 +64,9 @@ Pins
        overflow banks
    * - South
      - M5
-     - ``chk_*`` below the cache ways; then ``apb_*``, ``pclk`` and
-       ``presetn``; then ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
-       ``test_mode`` and ``scan_en``; then ``scan_in[i]`` and ``scan_out[i]``
+     - ``chk_*`` below the cache ways, then ``apb_*``, ``pclk`` and
+       ``presetn``, then ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+       ``test_mode`` and ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]``
        in pairs
    * - North
      - M5
@@ -100,9 +100,9 @@ be tied off and ``scan_out`` left open.
 Test
 ----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register; its
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions are in *Interface of ort* and in ``ort_tap_instructions.txt``.
-MBIST of all twelve SRAMs is started with ``MBIST_START`` and read with
+MBIST of every SRAM is started with ``MBIST_START`` and read with
 ``MBIST_STATUS``, and the same status is readable over APB. Scan shift runs at
 100 MHz with ``test_mode`` and ``scan_en`` high, through the chains of
 ``ort_scan_chains.def``. The chains invert at every scan flop, because ASAP7's

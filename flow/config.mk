@@ -28,8 +28,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.62
+# Placement. Cells fill about 40% of the area that the macros leave; a
+# target density of 0.5 spreads the crossbar and match engine enough that
+# global routing has no hot spot (runs r10).
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # Clock tree: repair runs in our hook, after the SDC is read again

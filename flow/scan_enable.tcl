@@ -3,8 +3,8 @@
 # The scan enable pins are split by location, in halves along the longer
 # side, into 512 groups of about 20. Each group gets a buffer at its centre,
 # and groups of eight buffers get a buffer above them, three times over, so
-# every pin is four buffers below the port's own buffer and the tree is
-# balanced by construction.
+# every core flop's pin is four buffers below the port's own buffer and the
+# tree is balanced by construction.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,6 +27,7 @@ if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] g
   set port_buffer [[lindex $port_loads 0] getInst]
   set source_net [[$port_buffer findITerm Y] getNet]
 }
+
 # Placement's repair may have used pairs of inverters, so the walk keeps
 # count of them.
 set pins {}
@@ -61,12 +62,16 @@ foreach member $pins {
   [lindex $member 0] disconnect
 }
 
-# The clock gates of the SRAMs are clocked ahead of the registers, so their
-# test enables hang at the top of the tree, where scan_en arrives first.
+# The clock gates of the SRAMs are clocked ahead of the registers, and the
+# APB flops run on pclk, whose tree is far shorter than clk's. The flow times
+# scan_en against both as a core input, so their enables hang at the top of
+# the tree, where scan_en arrives first.
 set gate_pins {}
 set flop_pins {}
 foreach member $pins {
-  if {[string match ICG* [[[[lindex $member 0] getInst] getMaster] getName]]} {
+  set inst [[lindex $member 0] getInst]
+  set clocked [expr {[$inst findITerm CLK] ne "NULL"}]
+  if {[string match ICG* [[$inst getMaster] getName]] || ($clocked && [clock_port $inst] ne "clk")} {
     lappend gate_pins $member
   } else {
     lappend flop_pins $member
@@ -128,5 +133,5 @@ foreach levels $halvings {
 foreach member [concat $members $gate_pins] {
   [lindex $member 0] connect $source_net
 }
-puts "Scan enable tree: [llength $pins] pins under $level levels of buffers, [llength $gate_pins] clock gates at the top,\
+puts "Scan enable tree: [llength $pins] pins under $level levels of buffers, [llength $gate_pins] at the top,\
   [llength $old_buffers] buffers of placement removed"
