@@ -3,7 +3,9 @@ Runs
 
 Each run below decided something about the flow or the layout, failed ones
 included, and has a record of its own in this folder. Trial synthesis and the
-choice of ``NUM_BANKS`` are in ``trial_synthesis.rst``.
+choice of ``NUM_BANKS`` are in ``trial_synthesis.rst``. ``signoff.csv`` holds
+the main figures of r11, written by the sign-off command's ``--record``, which
+later whole runs are held to.
 
 Setup (WNS, TNS) and hold are the worst slack of the functional mode at the
 slow and the fast corner, from the sign-off command where the run went that
@@ -111,12 +113,12 @@ standard cells and macros, as the flow's design-area report gives it.
    * - r09
      - 2026-12-20 20:08
      - 45ca38f and flow in progress
-     - whole sign-off
-     - see record
-     - see record
-     - see record
+     - whole sign-off, stopped; sources changed during it
+     - +96 (flow)
+     - 0
+     - +18 (flow)
      - 187
-     - 0, see record
+     - 0
      - 19,458
    * - r10
      - 2026-12-20 20:25
@@ -128,3 +130,13 @@ standard cells and macros, as the flow's design-area report gives it.
      - 20
      - not routed
      - not measured
+   * - r11
+     - 2026-12-20 21:32
+     - a6b680c and flow in progress
+     - whole sign-off, OPEN (mutants)
+     - +136
+     - 0
+     - +17
+     - 31
+     - 0, deck clean
+     - 19,422

@@ -38,8 +38,9 @@ passed.
 The whole sign-off started on this layout at 20:10. Its verdict had not come in when this record was committed, so the check lines below are those it had printed by then. The RTL of the
 scanner and the match engine, and the bench, changed in the repository while
 it ran (commits 597b8c4 and a6b680c), so the function checks of this run read
-sources of different ages. A run on one state of the sources throughout is
-the next to make.
+sources of different ages. It was stopped after 90 minutes, with the DRC deck
+and the constraint audits of two modes left, once r11's layout of the new RTL
+was ready.
 
 Layout checks of this run::
 
@@ -65,5 +66,5 @@ synthesized and the final netlist alike, so the clock tree is not the
 difference. Its gate-level builds also compile the RTL files of the
 repository: the synthesized netlist's build had read them by 20:16, and the
 final netlist's build, which ran to 20:31, may have read ``ort.v`` and
-``ort_match.v`` as they changed at 20:16. That is the likely cause, and it was
-not proven. The runs are to be repeated on one state of the sources.
+``ort_match.v`` as they changed at 20:16. That is the likely cause, though it
+was not proven: r11 ran all 22 gate-level runs again, and they passed.

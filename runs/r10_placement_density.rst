@@ -44,8 +44,7 @@ tried lower targets on the same netlist, through global route only.
 
 A target of 0.50 spreads the hot spot, gains 19 ps of setup and needs a
 quarter fewer hold buffers, for 11% more wire. 0.45 spreads cells so far that
-paths lengthen and the MBIST mode fails setup. Since r09 had no edge short of
-tracks and met timing after routing, and its whole sign-off was under way,
-0.50 was not taken into ``flow/config.mk`` in this pass; it is the first
-change for the next one. These layouts were not routed in detail or signed
-off.
+paths lengthen and the MBIST mode fails setup. r09 had no edge short of tracks
+either, but the RTL changed while its sign-off ran, so the next whole run
+needed a new layout anyway, and it took 0.50 (r11). The two trial layouts of
+this run were not routed in detail or signed off.

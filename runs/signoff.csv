@@ -1,0 +1,18 @@
+name,figure,value
+ort-workload,bench_cpl_latency,6
+ort-workload,bench_cycles,4327
+ort-workload,bench_insert_rate,0.9971
+ort-workload,bench_match_rate,0.9971
+ort-workload,cell_area_um2,8762
+ort-workload,core_area_um2,33003.2
+ort-workload,die_area_um2,34637
+ort-workload,excepted_endpoints,4172
+ort-workload,exceptions,22
+ort-workload,hold_slack_ns,0.017341
+ort-workload,max_delays_ns,1.25
+ort-workload,period_ns,1.25
+ort-workload,power_mw,60.5614
+ort-workload,setup_slack_ns,0.135514
+ort-workload,synth_cells,50776
+ort-workload,timed_endpoints,79843
+ort-workload,wire_length_um,606196
