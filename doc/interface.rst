@@ -410,7 +410,9 @@ Timeouts and retries
 ~~~~~~~~~~~~~~~~~~~~
 
 Time in the table is counted in ticks of ``TICK_DIV`` core cycles, in a 10-bit
-counter that starts at 0 when the core leaves reset. MBIST does not reset it. An entry's issue time is the tick at which it was stored or last
+counter that starts at 0 when the core leaves reset. MBIST does not reset it.
+A write to ``TICK_DIV`` takes effect at the next tick, and the tick in progress
+keeps its old length. An entry's issue time is the tick at which it was stored or last
 retried. It is due when ``(now - issue_time) mod 1024 >= TIMEOUT``. ``TIMEOUT``
 is at most 511. An entry is visited at least once a sweep, so its age cannot
 wrap as long as a whole sweep is shorter than ``1024 - TIMEOUT`` ticks.
@@ -497,7 +499,8 @@ pending until its record or release, or until a core reset or MBIST.
 Beats are processed in acceptance order, and each sees the effect of every
 earlier beat, including one on the same set in the previous cycle. A check
 after the record of the same key therefore answers ``DONE``. Each hit or
-reservation makes the other way of the set the least recently used.
+reservation makes the other way of the set the least recently used. After a
+core reset or MBIST, way 0 is the least recently used way of every set.
 
 Registers
 ---------

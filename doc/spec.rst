@@ -225,6 +225,14 @@ absolute priority over every other access. The loser of an overflow bank
 learns it in the next cycle and tries again. This keeps a single late select,
 the hop, in front of the overflow macros.
 
+A flood of responses could then hold an insert or the scanner off a bank
+forever, so an access that has lost once comes back urgent. The match engine
+gives way to it for one cycle: it issues no home read to an urgent insert's
+bank, and it starts no hop into an urgent access's overflow bank, the lookup
+staying in the compare stage for that cycle. A match therefore still waits at
+most one bank cycle for an insert. The pipeline model gives the hop absolute
+priority and does not contain this rule.
+
 The macros have no write mask, so every write is a whole word. A write that
 keeps fields of an entry builds the word from a copy read under a lock, and
 these ownership rules keep a stale copy from being written back:
@@ -720,11 +728,11 @@ Macro rows
 
                             north: clk, rst_n
    +------------------------------------------------------------------+
-   |                 [H0]ch[H1][H2]ch[H3]      [O0]ch                  |  north row, flush
+   |                 [H0]ch[H1][H2]ch[H3]                  ch[O0]      |  north row, flush
  W |  request                                             match   rsp  | E
    |  retry     insert      xbar, scanner                 engine  cpl  |
    |  [D0]ch[D1]            APB, MBIST, TAP                            |
-   |  [D0]ch[D1] [H4]ch[H5][H6]ch[H7]          [O1]ch                  |  south row, flush
+   |  [D0]ch[D1] [H4]ch[H5][H6]ch[H7]                  ch[O1]          |  south row, flush
    +------------------------------------------------------------------+
        south: chk by the cache, APB, TAP and scan between the macros
 
@@ -754,14 +762,17 @@ by the check pins. A north macro above them would leave 140 - 84 - 42 = 14 um
 of rows between them, and at the estimated 139.6 um only 13.6 um, under the
 14 um that gets tap cells, so the north row starts east of the cache ways.
 
-The overflow banks stand at the east ends of the rows, with their pins to the
-east, next to the match engine. Every hop starts at the match engine's
-compare and ends at an overflow address, and this keeps that wire short (see
-*Timing budgets*). The insert engine is at the west, by the request pins, and
-the response skid register at the east edge. Signals may cross the macros on
-M5 to M7. The channel widths and the rows' positions are judged at global
-placement from the congestion map. The floorplan script finds macros by query
-and follows ``NUM_BANKS``, so another bank count keeps the same structure.
+The overflow banks stand in the north-east and south-east corners, flush with
+the east core edge, in R0 with their pins to the west, where they face the
+match engine across a channel. Every hop starts at the match engine's compare
+and ends at an overflow address, and this keeps that wire short (see *Timing
+budgets*). The last home bank of each row, whichever way it faces, is parted
+from the overflow bank by a channel. The insert engine is at the west, by the
+request pins, and the response skid register at the east edge. Signals may
+cross the macros on M5 to M7. The channel widths and the rows' positions are
+judged at global placement from the congestion map. The floorplan script finds
+macros by query and follows ``NUM_BANKS``, so another bank count keeps the same
+structure.
 
 Pins
 ~~~~
