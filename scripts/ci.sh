@@ -26,8 +26,8 @@ step() {
     fi
 }
 
-# sign-off's own function checks on the RTL and the bench
-step function signoff run signoff/ort.toml --only lock,design,bench,mutants -j "$THREADS" --out "$out/ci-function"
+# sign-off's own function checks on the RTL and the bench, coverage included
+step function signoff run signoff/ort.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$out/ci-function"
 
 # synthesis, floorplan, scan, placement, placed-design checks and equivalence
 step layout env THREADS="$THREADS" scripts/ci_flow.sh
