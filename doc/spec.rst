@@ -721,6 +721,17 @@ At the estimate of 7,000 um2 of cells that is 31,200 um2, and with a width of
 start at a third of the area that the macros leave (7,000 of 21,300 um2). The
 first synthesis sets the outline, and it is frozen at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 597b8c4, the last commit that changed ``rtl/`` or
+``models/``. The outline it fixes is a die of 235.386 x 147.150 um
+(34,637 um2) with a core of 231.066 x 142.830 um inside 2.16 um margins. The
+flow takes these figures from ``ORT_FROZEN_DIE`` in ``flow/config.mk`` and
+only reports the outline that the netlist would give. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
+
 Macro rows
 ~~~~~~~~~~
 

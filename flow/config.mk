@@ -22,6 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan: outline, macros and pins are set by our scripts
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/die_size.tcl
+# Die width and height in um, fixed at RTL freeze (RTL of commit 597b8c4)
+export ORT_FROZEN_DIE = 235.386 147.150
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -29,6 +29,18 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$core_width + 2 * $margin}]
+puts [format "Outline from this netlist: die %.3f x %.3f um" $die_width $die_height]
+
+# Since RTL freeze the outline is fixed, and the netlist's own only reported
+if {[info exists ::env(ORT_FROZEN_DIE)]} {
+  lassign $::env(ORT_FROZEN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+      || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    utl::error FLW 101 "frozen die $die_width x $die_height um leaves a core off the row and site grid"
+  }
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
