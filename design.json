@@ -52,7 +52,8 @@
       "+test=apb",
       "+test=mbist",
       "+test=resets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=hazards"
     ]
   },
   "spec": "doc/spec.rst",
