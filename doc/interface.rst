@@ -396,12 +396,22 @@ with no completion and counted in ``UNMATCHED``. That is the outcome for a late
 response after a timed-out retire, a duplicate response, and a response that
 overtakes its own request.
 
-A request is visible to responses from the cycle its entry is written. For
-a request that finds the insert path empty that is at most 8 cycles after
-``req_ready`` accepted it. Each request with a busy home ahead of it in the
-window adds up to 5 cycles, and a window blocked by a full overflow table adds
-the time until an overflow entry is freed. A response that arrives earlier is unmatched. The requester must not
-release a request onto the network earlier than that.
+A request is visible to responses from the cycle its entry is written, and a
+response that arrives earlier is unmatched. A request that finds the insert
+path empty, whose home no match operation holds and whose bank the match
+engine does not use meanwhile, is written at most 8 cycles after ``req_ready``
+accepted it. Each request with a busy home ahead of it in the window adds up to
+5 cycles, and a window blocked by a full overflow table adds the time until an
+overflow entry is freed.
+
+Matches go first, so this is not a hard bound. Every cycle in which the match
+engine uses the request's bank adds to it, and so does every cycle in which a
+match operation holds the request's home, which lasts as long as a completion
+port that is not ready holds the match engine. The bench saw up to 55 cycles
+under a response flood to one bank (run ``hazards``). The requester must not
+release a request onto the network before its entry is written. The network's
+round trip is far longer than these figures, but the tracker gives no bound
+while responses to the same bank keep arriving.
 
 Responses are retired in the order they were accepted, and each completion
 leaves in that order. A completion for a timeout may come between them.
@@ -605,7 +615,8 @@ value given. Counters are 32 bits, wrap, and are cleared by any write.
      - ``OUTSTANDING``
      - RO
      - 0
-     - Bits 11:0: valid entries in the table
+     - Bits 11:0: valid entries in the table. An entry stops counting when it
+       is retired, which can be before its completion leaves the port.
    * - 0x050
      - ``MBIST_STATUS``
      - RO
