@@ -140,3 +140,13 @@ standard cells and macros, as the flow's design-area report gives it.
      - 31
      - 0, deck clean
      - 19,422
+   * - r12
+     - 2026-12-20 23:53
+     - bf2c50a, clean clone
+     - ``make signoff`` end to end, OPEN (mutants)
+     - +136
+     - 0
+     - +17
+     - 31
+     - 0, deck clean
+     - 19,422
