@@ -407,7 +407,10 @@ overflow entry is freed.
 Matches go first, so this is not a hard bound. Every cycle in which the match
 engine uses the request's bank adds to it, and so does every cycle in which a
 match operation holds the request's home, which lasts as long as a completion
-port that is not ready holds the match engine. The bench saw up to 55 cycles
+port that is not ready holds the match engine. Inserts into busy homes go one
+at a time, so a request also waits for every busy-home request ahead of it,
+and each cycle in which the match engine uses an overflow bank can delay a
+busy-home request. The bench saw up to 55 cycles
 under a response flood to one bank (run ``hazards``). The requester must not
 release a request onto the network before its entry is written. The network's
 round trip is far longer than these figures, but the tracker gives no bound
