@@ -112,7 +112,8 @@ written in the bench, and not every case was traced to a line of it.
        channels of at least 15 um, and the north row clear of the cache ways
        (*Floorplan*).
      - The floorplan check in CI (passes: 54.0% at the start, channels of
-       20 um). The congestion map of the global route in runs/ (r10).
+       20 um) and in r12, on the frozen outline. The congestion map of the
+       global route in runs/ (r10).
    * - R9
      - The macros' Liberty charges 1.345 pJ a clock edge, which sign-off adds
        to the specified macro power. Twelve free-running macro clocks add
@@ -124,7 +125,9 @@ written in the bench, and not every case was traced to a line of it.
        ``SCAN_PACE``, the M8 and M9 straps are sized from a written split of
        the drop, and MBIST is judged as a workload of its own (*Power*).
      - Sign-off's ir check on the flood workload and on the MBIST variant
-       (r07 and r08: 0.82% and 0.90% against 2.4%).
+       (r07 and r08: 0.82% and 0.90% against 2.4%; r12: 0.85% and 0.89%).
+       The MBIST run is mostly TAP traffic, so its average understates a
+       run with every macro clocked each cycle, which was not run.
    * - R10
      - At 47,000 cells for 8 banks and 3,000 a bank, "nearest 50,000" picks 9
        banks and 13 macros, against a floorplan and MBIST written for 12.
@@ -133,7 +136,8 @@ written in the bench, and not every case was traced to a line of it.
        it, the floorplan script places macros by query for any count, and the
        count is chosen and recorded at trial synthesis (*Sizing*).
      - The trial-synthesis record in runs/ for 6, 8, 9 and 10 banks. Nine
-       banks came nearest 50,000 and were chosen, with 13 macros.
+       banks came nearest 50,000 and were chosen, with 13 macros. r12 built
+       the 9-bank block from a clean checkout (50,776 cells synthesized).
    * - R11
      - The locked cell figure is 100,000 and the size check allows 1.5 times
        it, so synthesis may reach 150,000 cells.

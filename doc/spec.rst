@@ -1054,7 +1054,9 @@ Verification
 
 The reference model (``tb/ort_ref.sv``) keeps the table with its chains in walk order, the
 timeouts and retries, and the cache with its epochs, and it scores every
-completion, retry beat and reply of the bench. The bench is written from the
+completion, retry beat and reply of the bench. It also keeps, for each request,
+the cycle from which its entry is known to be written under *Interface of ort*,
+section *Matching a response*, and the bench answers a request only after it. The bench is written from the
 specification by an engineer other than the RTL's author, and each of its runs
 is one ``+test=NAME``:
 
@@ -1072,9 +1074,11 @@ is one ``+test=NAME``:
        (cycles from a response's acceptance to its completion's)
    * - ``chains``
      - Chains of depth 2 and 3, matches in every order, unlink, duplicate keys,
-       inserts into chains left behind
+       inserts into chains left behind, and a sweep over every home of every
+       bank in both index orders
    * - ``overflow``
-     - Fills the 512 overflow slots under response traffic
+     - Fills the 512 overflow slots under response traffic, and frees and
+       reuses slots while their neighbours stay linked
    * - ``timeouts``
      - Retries and timed-out retires at depth 1 to 3, responses around the
        last timeout, ``rty_ready`` low for more than 1,024 ticks, a reused key
@@ -1095,6 +1099,12 @@ is one ``+test=NAME``:
        each
    * - ``random``
      - A seeded mix of all traffic with backpressure
+   * - ``hazards``
+     - Races timed to the cycle between the ports: inserts that wait for a
+       slot while the overflow table is full, a staged insert against a clear
+       on a neighbouring home, two inserts into one free home, scanner visits
+       against overflow inserts, and inserts into the homes of a stalled match
+       engine
 
 Two Murphi models check the table's ordering and replay rules at the
 smallest size at which requests collide. ``make model`` runs
