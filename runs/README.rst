@@ -150,3 +150,13 @@ standard cells and macros, as the flow's design-area report gives it.
      - 31
      - 0, deck clean
      - 19,422
+   * - r13
+     - 2026-12-21 02:28
+     - abdc18f on the r12 layout
+     - whole sign-off, PASS
+     - +136
+     - 0
+     - +17
+     - 31
+     - 0, deck clean
+     - 19,422
