@@ -318,6 +318,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include scripts/timing_report.mk
 
 # Murphi models of the protocol and the table pipeline, outside CI
 .PHONY: model

@@ -160,3 +160,13 @@ standard cells and macros, as the flow's design-area report gives it.
      - 31
      - 0, deck clean
      - 19,422
+   * - r14
+     - 2026-12-21 05:30
+     - 9469980 and new timing scripts, on the r12 layout
+     - timing and clock measures of the final layout
+     - +114 (own extraction)
+     - 0
+     - +17
+     - 31
+     - not run
+     - 19,422
