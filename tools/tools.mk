@@ -13,6 +13,8 @@ SYNTH_KEY_FILES = tools/synth.tcl tools/tools.mk
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
 LAYOUT_RUN = $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
+# Last line of the global router's congestion summary in its log
+ROUTE_SUMMARY_END = Tightest area
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_CMD = tools/equivalence.sh
