@@ -4,10 +4,11 @@ r10: placement density, judged at global route
 r09's global route left 187 edges over the router's adjusted capacity, most of
 them on the horizontal layers M2, M4 and M6 between x = 140 and 200 um and
 y = 60 and 80 um, where the match engine and the response and completion
-paths meet between the overflow banks::
-
-   [INFO GRT-9011] Tightest area (103.7, 83.2) (106.0, 85.5) um: 106% of what detailed routing can fill; 0.7% of the die is above 100%.
-   [INFO GRT-9010] 76 gcell edges exceed the adjusted capacity by 79 tracks; all have free tracks.
+paths meet between the overflow banks. The router's summary (its lines are in
+``tools/README.rst``, section *Log excerpts*) put the tightest area at
+(103.7, 83.2) to (106.0, 85.5) um, 106% of what detailed routing can fill,
+with 0.7% of the die above 100%, and counted 76 gcell edges over the adjusted
+capacity by 79 tracks, all with free tracks.
 
 No edge was short of real tracks, and detailed routing ended with no
 violations. Cells are placed at 39% of the area that the macros leave, while
