@@ -122,7 +122,7 @@ place-timing: $(BUILD)/place/$(DESIGN).def
 # Global route of the placed design, for the congestion in the macro channels
 place-congestion: $(BUILD)/place/$(DESIGN).def
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/congestion.tcl) RUN_LOG_NAME_STEM=congestion > $(BUILD)/place/congestion.log 2>&1
-	sed -n '/Final congestion report/,/Tightest area/p' $(BUILD)/place/congestion.log
+	sed -n '/Final congestion report/,/$(ROUTE_SUMMARY_END)/p' $(BUILD)/place/congestion.log
 	cp $(REPORTS)/place_congestion.rpt $(BUILD)/place/congestion.rpt
 
 # Clock tree, with the SRAM clocks moved ahead of the registers
@@ -319,6 +319,7 @@ clean-flow:
 
 include scripts/checks.mk
 include scripts/timing_report.mk
+include scripts/congestion.mk
 
 # Murphi models of the protocol and the table pipeline, outside CI
 .PHONY: model

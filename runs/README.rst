@@ -12,8 +12,10 @@ slow and the fast corner, from the sign-off command where the run went that
 far and from the flow's own timing otherwise. Figures marked "no wires" come
 from a flow timing script that never read its extraction back (see r04), and
 are not routed figures. Overflow counts the global router's edges over its
-adjusted capacity after repair; from r05 on, its log also shows that no edge
-was short of real tracks. DRC is the detailed router's last count of
+adjusted capacity in its final congestion report, which counts the first
+route before repair (r15 found 31 there and 18 after repair for the r12
+layout); from r05 on, its log also shows that no edge was short of real
+tracks. DRC is the detailed router's last count of
 violations, and "deck" where the sign-off DRC deck ran as well. Area is
 standard cells and macros, as the flow's design-area report gives it.
 
@@ -169,4 +171,14 @@ standard cells and macros, as the flow's design-area report gives it.
      - +17
      - 31
      - not run
+     - 19,422
+   * - r15
+     - 2026-12-21 06:10
+     - 9469980 and new congestion scripts, on the r12 layout
+     - global-route congestion of the final layout
+     - not timed
+     - not timed
+     - not timed
+     - 31 (18 after repair)
+     - 0
      - 19,422
