@@ -216,13 +216,14 @@ picture: $(BUILD)/final/$(DESIGN).def
 	@echo "picture: doc/layout.png"
 
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist,
-# SDC per mode, scan chains and the TAP instructions
+# SDC per mode, scan chains and the TAP instructions, then their checks
 HANDOFF = $(BUILD)/handoff
 CORNER_NAMES = slow fast
 
-handoff: $(HANDOFF)/done
+handoff: handoff-check
 
-$(HANDOFF)/done: $(BUILD)/final/$(DESIGN).def flow/views.tcl flow/mode_sdc.tcl scripts/tap_instructions.py doc/interface.rst
+$(HANDOFF)/done: $(BUILD)/final/$(DESIGN).def $(SDC_FILES) flow/views.tcl flow/mode_sdc.tcl \
+		scripts/tap_instructions.py doc/interface.rst
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc
 	for corner in $(CORNER_NAMES); do \
@@ -241,6 +242,119 @@ $(HANDOFF)/done: $(BUILD)/final/$(DESIGN).def flow/views.tcl flow/mode_sdc.tcl s
 	cd $(HANDOFF) && ls -l $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_*.lib $(DESIGN)_*.spef \
 		$(DESIGN)_scan_chains.def $(DESIGN)_tap_instructions.txt sdc/*.sdc
 	touch $@
+
+HANDOFF_CHECKS = check-view-timing check-view-pins check-tap-list check-handoff-scan check-handoff-mbist
+
+.PHONY: handoff-check handoff-check-fault $(HANDOFF_CHECKS) $(addsuffix -fault,$(HANDOFF_CHECKS))
+
+handoff-check: $(HANDOFF)/done
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check: FAIL:$$failed"; exit 1; fi; \
+	echo "handoff-check: all passed on $(HANDOFF)"
+
+handoff-check-fault: $(HANDOFF)/done
+	@failed=""; \
+	for check in $(addsuffix -fault,$(HANDOFF_CHECKS)); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check-fault: not shown:$$failed"; exit 1; fi; \
+	echo "handoff-check-fault: every check failed on its bad input"
+
+# Timing views against the flat block. Each corner's view is read into a top
+# of one instance with the block's port budgets, drivers and loads. Every
+# port's setup and hold slack must then lie within VIEW_TOLERANCE_PS of the
+# block's own at that corner, less the block's reconvergence credit. The
+# views' tables were up to 4.1 ps off on the final layout (req_data inputs),
+# and a larger error would hide a quarter of the smallest port hold slack at
+# the fast corner (about 19 ps).
+VIEW_TOLERANCE_PS = 5
+VIEW_CHECK_DIR = $(HANDOFF)/checks/views
+
+# $(call port_slack,SOURCE,CORNER,LIB,OUTPUT): one session, block or view
+port_slack = PORT_SLACK_SOURCE=$(1) PORT_SLACK_OUT=$(abspath $(4)) \
+	ARRIVAL_FILE=$(abspath $(VIEW_CHECK_DIR))/arrival_$(2).tcl MODE_SDC=$(abspath constraints/func.sdc) \
+	SPEF_FILE=$(abspath $(HANDOFF))/$(DESIGN)_$(2).spef VIEW_LIB=$(abspath $(3)) \
+	VIEW_LEF=$(abspath $(HANDOFF))/$(DESIGN).lef NETLIST_FILE=$(abspath $(HANDOFF))/$(DESIGN).v \
+	TOP_SDC=$(abspath tests/cases/view_top.sdc) \
+	$(ORFS) CORNERS=$(2) run RUN_SCRIPT=$(abspath flow/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_$(1)_$(2) \
+	> $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
+
+check-view-timing: $(HANDOFF)/done
+	rm -rf $(VIEW_CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	for corner in $(CORNER_NAMES); do \
+		$(call port_slack,block,$$corner,,$(VIEW_CHECK_DIR)/block_$$corner.txt); \
+		$(call port_slack,view,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib,$(VIEW_CHECK_DIR)/view_$$corner.txt); \
+	done
+	tclsh scripts/compare_port_slack.tcl $(VIEW_TOLERANCE_PS) \
+		$(foreach corner,$(CORNER_NAMES),$(corner) $(VIEW_CHECK_DIR)/block_$(corner).txt $(VIEW_CHECK_DIR)/view_$(corner).txt)
+
+# The slow view with every cpl_valid delay 50 ps longer. cpl_valid is not the
+# worst port of its group, so only the comparison by port finds it.
+check-view-timing-fault: $(HANDOFF)/done
+	test -f $(VIEW_CHECK_DIR)/block_slow.txt || $(MAKE) --no-print-directory check-view-timing
+	mkdir -p $(VIEW_CHECK_DIR)/fault
+	tclsh tests/cases/view_fault.tcl slow-arc $(HANDOFF)/$(DESIGN)_slow.lib $(VIEW_CHECK_DIR)/fault/$(DESIGN)_slow.lib \
+		cpl_valid 50
+	$(call port_slack,view,slow,$(VIEW_CHECK_DIR)/fault/$(DESIGN)_slow.lib,$(VIEW_CHECK_DIR)/fault/view_slow.txt)
+	status=0; tclsh scripts/compare_port_slack.tcl $(VIEW_TOLERANCE_PS) slow $(VIEW_CHECK_DIR)/block_slow.txt \
+		$(VIEW_CHECK_DIR)/fault/view_slow.txt > $(VIEW_CHECK_DIR)/fault/compare.log || status=$$?; \
+		cat $(VIEW_CHECK_DIR)/fault/compare.log; test $$status -eq 1
+	grep -q '^MISS cpl_valid slow: setup' $(VIEW_CHECK_DIR)/fault/compare.log
+	@echo "check-view-timing-fault: the check failed on a slow view with cpl_valid 50 ps late"
+
+# Pins of the abstract against the DEF's and the GDS's
+CHECK_PINS = $(PYTHON_EXE) scripts/check_pins.py --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+check-view-pins: $(HANDOFF)/done
+	$(CHECK_PINS) $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds
+
+# rsp_valid moved 0.5 um up the east edge in a copy of the LEF
+check-view-pins-fault: $(HANDOFF)/done
+	mkdir -p $(HANDOFF)/checks/fault
+	tclsh tests/cases/view_fault.tcl moved-pin $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/checks/fault/$(DESIGN).lef rsp_valid 0.5
+	status=0; $(CHECK_PINS) $(HANDOFF)/checks/fault/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds \
+		> $(HANDOFF)/checks/fault/pins.log || status=$$?; cat $(HANDOFF)/checks/fault/pins.log; test $$status -eq 1
+	grep -q '^MISS rsp_valid' $(HANDOFF)/checks/fault/pins.log
+	@echo "check-view-pins-fault: the check failed on a LEF with rsp_valid moved"
+
+# TAP instructions against the RTL's codes
+check-tap-list: $(HANDOFF)/done
+	python3 scripts/check_tap_list.py $(HANDOFF)/$(DESIGN)_tap_instructions.txt rtl/ort_tap.v
+
+# MBIST_START given as 1010 in a copy of the list
+TAP_FAULT_LIST = $(HANDOFF)/checks/fault/$(DESIGN)_tap_instructions.txt
+
+$(TAP_FAULT_LIST): $(HANDOFF)/done tests/cases/view_fault.tcl
+	mkdir -p $(dir $@)
+	tclsh tests/cases/view_fault.tcl tap-code $(HANDOFF)/$(DESIGN)_tap_instructions.txt $@ MBIST_START 1010
+
+check-tap-list-fault: $(TAP_FAULT_LIST)
+	status=0; python3 scripts/check_tap_list.py $(TAP_FAULT_LIST) rtl/ort_tap.v || status=$$?; test $$status -eq 1
+	@echo "check-tap-list-fault: the check failed on a list with MBIST_START as 1010"
+
+# Scan shift and MBIST of the hand-off's netlist, with its chain definition
+# and its TAP list
+HANDOFF_SIM = CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_CHAINS=$(HANDOFF)/$(DESIGN)_scan_chains.def \
+	CHECKS_DIR=$(HANDOFF)/checks TAP_LIST=$(HANDOFF)/$(DESIGN)_tap_instructions.txt
+
+check-handoff-scan: $(HANDOFF)/done
+	$(MAKE) --no-print-directory check-chains check-scan-shift $(HANDOFF_SIM)
+
+check-handoff-mbist: $(HANDOFF)/done
+	$(MAKE) --no-print-directory check-mbist-netlist $(HANDOFF_SIM)
+
+check-handoff-scan-fault: $(HANDOFF)/done
+	$(MAKE) --no-print-directory check-chains-fault check-scan-shift-fault $(HANDOFF_SIM)
+
+check-handoff-mbist-fault: $(TAP_FAULT_LIST)
+	$(MAKE) --no-print-directory check-mbist-tap-fault $(HANDOFF_SIM) TAP_FAULT_LIST=$(TAP_FAULT_LIST)
 
 # The whole sign-off: every result rebuilt from the sources, the sign-off
 # command, and the project's own checks of the final netlist. The MBIST

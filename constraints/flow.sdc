@@ -7,6 +7,7 @@ set mode func
 set clk_period 1250
 source constraints/clocks.sdc
 source constraints/boundary.sdc
+source constraints/analysis.sdc
 source constraints/west.sdc
 source constraints/east.sdc
 source constraints/south.sdc

@@ -11,7 +11,12 @@ set_case_analysis 0 [get_ports scan_en]
 # MBIST mux select held low. It is the sequencer's run register, whose flop has only an inverted output.
 set_case_analysis 1 [get_pins {u_mbist.run$*/QN}]
 
-source constraints/boundary.sdc
+# The session that writes the timing views sets timing_view and leaves these
+# out, because the chip top brings its own drivers and loads
+if {![info exists ::timing_view]} {
+    source constraints/boundary.sdc
+}
+source constraints/analysis.sdc
 source constraints/west.sdc
 source constraints/east.sdc
 source constraints/south.sdc

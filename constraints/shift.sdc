@@ -8,7 +8,12 @@ source constraints/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-source constraints/boundary.sdc
+# The session that writes the timing views sets timing_view and leaves these
+# out, because the chip top brings its own drivers and loads
+if {![info exists ::timing_view]} {
+    source constraints/boundary.sdc
+}
+source constraints/analysis.sdc
 source constraints/west.sdc
 source constraints/east.sdc
 source constraints/south.sdc

@@ -6,10 +6,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# The chip top adds its own port drivers. A driving cell here would be
-# counted into every arc of the view, so the SDC's is ignored.
-proc set_driving_cell {args} {}
-
+# The mode SDC leaves out the ports' drivers and loads where timing_view is
+# set. The chip top brings its own, and a driving cell here would be counted
+# into every arc of the view.
+set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

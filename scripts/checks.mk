@@ -23,7 +23,7 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 
 OWN_CHECKS = check-vt check-hold-buffers check-chains check-scan-shift check-mbist-netlist check-reset-x
 
-.PHONY: check-own check-own-fault $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
+.PHONY: check-own check-own-fault $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) check-mbist-tap-fault
 
 check-own:
 	@failed=""; \
@@ -123,10 +123,18 @@ check-scan-shift: $(CELL_MODEL_STAMP)
 	$(call run_bench,$(CHECKS_DIR)/scan_shift.log,scan_shift_tb,SCAN SHIFT,$(SCAN_BENCH) \
 		$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) +lengths=$(CHECKS_DIR)/chain_lengths.hex)
 
-check-mbist-netlist: $(CELL_MODEL_STAMP)
+# The MBIST bench takes its TAP codes from the instruction list, as the chip
+# top will. The hand-off check gives it the hand-off's own list.
+TAP_LIST ?= $(CHECKS_DIR)/tap_instructions.txt
+
+$(CHECKS_DIR)/tap_instructions.txt: scripts/tap_instructions.py doc/interface.rst
+	mkdir -p $(dir $@)
+	python3 scripts/tap_instructions.py doc/interface.rst > $@
+
+check-mbist-netlist: $(CELL_MODEL_STAMP) $(TAP_LIST)
 	mkdir -p $(CHECKS_DIR)
 	$(call run_bench,$(CHECKS_DIR)/mbist_netlist.log,mbist_netlist_tb,MBIST NETLIST,$(MBIST_BENCH) \
-		$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) +num_banks=$(NUM_BANKS))
+		$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) +num_banks=$(NUM_BANKS) +tap_instructions=$(TAP_LIST))
 
 check-reset-x: $(CELL_MODEL_STAMP)
 	mkdir -p $(CHECKS_DIR)
@@ -145,15 +153,25 @@ check-scan-shift-fault: $(CELL_MODEL_STAMP)
 	@echo "check-scan-shift-fault: the bench failed on chain 5 alone, which was cut"
 
 # Read data bit 77 of the 256x128 model stuck at 1: the cache ways D0 and D1 must fail
-check-mbist-netlist-fault: $(CELL_MODEL_STAMP)
+check-mbist-netlist-fault: $(CELL_MODEL_STAMP) $(TAP_LIST)
 	mkdir -p $(FAULT_DIR)
 	tclsh tests/cases/fault_copy.tcl stuck-bit models/fakeram_256x128.v $(FAULT_DIR)/fakeram_256x128.v 77
 	$(call fail_bench,$(FAULT_DIR)/mbist_netlist.log,mbist_netlist_tb,MBIST NETLIST,$(MBIST_BENCH) \
-		$(CELL_MODELS) models/fakeram_256x64.v $(FAULT_DIR)/fakeram_256x128.v $(CHECK_NETLIST) +num_banks=$(NUM_BANKS))
+		$(CELL_MODELS) models/fakeram_256x64.v $(FAULT_DIR)/fakeram_256x128.v $(CHECK_NETLIST) +num_banks=$(NUM_BANKS) \
+		+tap_instructions=$(TAP_LIST))
 	grep -q '^FIGURE mbist_failing_macros 2$$' $(FAULT_DIR)/mbist_netlist.log
 	grep -q 'MISS macro $(shell expr $(NUM_BANKS) + 2) (D0) failed' $(FAULT_DIR)/mbist_netlist.log
 	grep -q 'MISS macro $(shell expr $(NUM_BANKS) + 3) (D1) failed' $(FAULT_DIR)/mbist_netlist.log
 	@echo "check-mbist-netlist-fault: the bench failed on D0 and D1 alone, whose model had a stuck bit"
+
+# A TAP list with a wrong MBIST_START code (TAP_FAULT_LIST): MBIST never starts
+check-mbist-tap-fault: $(CELL_MODEL_STAMP)
+	test -f "$(TAP_FAULT_LIST)"
+	mkdir -p $(FAULT_DIR)
+	$(call fail_bench,$(FAULT_DIR)/mbist_tap.log,mbist_netlist_tb,MBIST NETLIST,$(MBIST_BENCH) \
+		$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) +num_banks=$(NUM_BANKS) +tap_instructions=$(TAP_FAULT_LIST))
+	grep -q 'MISS MBIST never ran' $(FAULT_DIR)/mbist_tap.log
+	@echo "check-mbist-tap-fault: the bench failed with the list's wrong MBIST_START code"
 
 # The flop behind cpl_valid keeps its power-up value, as one without its reset would
 check-reset-x-fault: $(CELL_MODEL_STAMP)

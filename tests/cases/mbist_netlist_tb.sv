@@ -5,8 +5,6 @@ module mbist_netlist_tb;
 
     localparam real TCK_NS = 40.0;
     localparam [31:0] IDCODE = 32'h1A7E0001;
-    localparam [3:0] INSTR_MBIST_START = 4'b1000;
-    localparam [3:0] INSTR_MBIST_STATUS = 4'b1001;
     localparam [11:0] MBIST_STATUS_ADDRESS = 12'h050;
     localparam MAX_POLLS = 100;
     localparam MAX_STATUS_BITS = 32;
@@ -33,10 +31,60 @@ module mbist_netlist_tb;
         forever #5 pclk = ~pclk;
     end
 
+    // The verdict line comes ahead of the fatal error, so that a failing run
+    // is told apart from one that crashed
+    task automatic fail(input string reason);
+        $display("MBIST NETLIST FAIL: %s", reason);
+        $fatal(1, "mbist_netlist_tb: %s", reason);
+    endtask
+
     initial begin
         #200000;
-        $fatal(1, "mbist_netlist_tb: no result after 200 us");
+        fail("no result after 200 us");
     end
+
+    // TAP codes from the hand-off's instruction list (+tap_instructions=FILE)
+    logic [3:0] instr_mbist_start;
+    logic [3:0] instr_mbist_status;
+
+    task automatic read_instructions();
+        string path;
+        string line;
+        string name;
+        integer file;
+        integer width;
+        logic [3:0] code;
+        logic [1:0] found;
+
+        if (!$value$plusargs("tap_instructions=%s", path))
+            fail("no +tap_instructions=FILE");
+        file = $fopen(path, "r");
+        if (file == 0)
+            fail($sformatf("cannot read %s", path));
+        width = 0;
+        found = 2'b00;
+        while ($fgets(line, file)) begin
+            if ($sscanf(line, "# instruction register %d bits", width) == 1)
+                continue;
+            if (line.len() == 0 || line[0] == "#")
+                continue;
+            if ($sscanf(line, "%b %s", code, name) != 2)
+                continue;
+            if (name == "MBIST_START") begin
+                instr_mbist_start = code;
+                found[0] = 1'b1;
+            end
+            if (name == "MBIST_STATUS") begin
+                instr_mbist_status = code;
+                found[1] = 1'b1;
+            end
+        end
+        $fclose(file);
+        if (width != 4 || found != 2'b11)
+            fail($sformatf("%s gives no 4-bit register with MBIST_START and MBIST_STATUS", path));
+        $display("TAP codes from %s: MBIST_START %b, MBIST_STATUS %b", path, instr_mbist_start,
+                 instr_mbist_status);
+    endtask
 
     wire         req_ready;
     wire         rty_valid;
@@ -154,7 +202,7 @@ module mbist_netlist_tb;
             @(negedge pclk);
             waited = waited + 1;
             if (waited > 100)
-                $fatal(1, "mbist_netlist_tb: APB read of 0x%03h never completed", address);
+                fail($sformatf("APB read of 0x%03h never completed", address));
         end
         data = apb_prdata;
         error = apb_pslverr;
@@ -187,6 +235,7 @@ module mbist_netlist_tb;
 
         if (!$value$plusargs("num_banks=%d", num_banks))
             num_banks = 8;
+        read_instructions();
         macros = num_banks + 4;
         status_bits = macros + 2;
         status_mask = (1 << status_bits) - 1;
@@ -204,25 +253,27 @@ module mbist_netlist_tb;
         tap_move(1'b0);
         scan_data(32, '0, idcode);
         if (idcode[31:0] !== IDCODE)
-            $fatal(1, "mbist_netlist_tb: IDCODE read 0x%08h, expected 0x%08h", idcode[31:0], IDCODE);
+            fail($sformatf("IDCODE read 0x%08h, expected 0x%08h", idcode[31:0], IDCODE));
         $display("IDCODE 0x%08h", idcode[31:0]);
 
         // Start, then poll the status until done
-        load_instruction(INSTR_MBIST_START);
+        load_instruction(instr_mbist_start);
         scan_data(1, 1, status);
         $display("MBIST started at %0.1f ns", $realtime);
-        load_instruction(INSTR_MBIST_STATUS);
+        load_instruction(instr_mbist_status);
         seen_running = 1'b0;
         polls = 0;
         do begin
             scan_data(status_bits, '0, status);
             polls = polls + 1;
             if ($isunknown(status & status_mask))
-                $fatal(1, "mbist_netlist_tb: status %b has unknown bits", status);
+                fail($sformatf("status %b has unknown bits", status));
             if (status[1])
                 seen_running = 1'b1;
+            if (polls >= MAX_POLLS && !seen_running)
+                $error("MISS MBIST never ran: status 0x%08h after %0d reads", status & status_mask, polls);
             if (polls >= MAX_POLLS)
-                $fatal(1, "mbist_netlist_tb: not done after %0d status reads", polls);
+                fail($sformatf("not done after %0d status reads", polls));
         end while (!(status[0] && !status[1]));
         $display("MBIST done by %0.1f ns, %0d status reads, running %s seen",
                  $realtime, polls, seen_running ? "was" : "was not");
