@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed before design work, against the requirements,
 by working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review. S1 to S6 come from a second review of
-the changed plan. The architecture was then changed as each row states, and
+the changed plan. C1 and C2 were found after sign-off, by reading the RTL
+against the specification and the pipeline model. The architecture was then changed as each row states, and
 each row names the section of the architecture where the rule now stands.
 
 The last column names the bench run (``+test=NAME``), the Murphi model (run by
@@ -220,3 +221,18 @@ written in the bench, and not every case was traced to a line of it.
      - ``model/pipeline.m`` (passes). ``timeouts``: retire an entry, re-issue
        its key and context at once, and check that no early retry follows
        (passes).
+   * - C2
+     - A response stream in which every lookup hops keeps an overflow bank
+       busy. The pipeline model gave the hop absolute priority, while the RTL
+       puts the match engine's own write first and yields one cycle to an
+       access that has lost the bank once, so the rule that keeps an insert or
+       the scanner from starving was not model-checked.
+     - low
+     - The pipeline model now follows the RTL's order and the yield, with a
+       third size that puts two chains on one overflow bank, and checks that
+       an insert in progress never loses three times in a row nor a scanner
+       read twice to a hop (*Engines and ownership*, *Verification*). A new
+       insert and the scanner's home reads are not protected, which stays a
+       known limit.
+     - ``model/pipeline.m`` at three sizes (passes), planted faults without
+       the home yield and without the hop yield (both caught).

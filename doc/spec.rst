@@ -220,18 +220,28 @@ match engine and the timeout scanner. Each bank serves one access per cycle.
 
 On a home bank the match engine has priority, the insert engine issues the
 oldest request of its window whose bank is free and whose home index is not
-locked, and the scanner takes only idle cycles. On an overflow bank a hop has
-absolute priority over every other access. The loser of an overflow bank
-learns it in the next cycle and tries again. This keeps a single late select,
-the hop, in front of the overflow macros.
+locked, and the scanner takes only idle cycles. On an overflow bank the match
+engine's own write goes first, then a hop, then the other accesses. The loser
+of an overflow bank learns it in the next cycle and tries again. This keeps a
+single late select, the hop, in front of the overflow macros.
 
 A flood of responses could then hold an insert or the scanner off a bank
-forever, so an access that has lost once comes back urgent. The match engine
-gives way to it for one cycle: it issues no home read to an urgent insert's
-bank, and it starts no hop into an urgent access's overflow bank, the lookup
-staying in the compare stage for that cycle. A match therefore still waits at
-most one bank cycle for an insert. The pipeline model gives the hop absolute
-priority and does not contain this rule.
+forever, so an access that has lost once comes back urgent. An insert stays
+urgent until its last write, and a scanner read that lost an overflow bank to
+a hop is repeated, urgent, before the scanner reads anything else. The match
+engine gives way to an urgent access for one cycle: it issues no home read to
+an urgent insert's bank, and it starts no hop into an urgent access's
+overflow bank, the lookup staying in the compare stage for that cycle. A
+match therefore still waits at most one bank cycle for an insert. The pipeline
+model follows these rules (see *Verification*).
+
+Urgency protects only an access that has started. A new insert is chosen only
+when its home bank is expected free of the match engine, and the scanner's
+read of a home entry is never urgent, so an unbroken stream of responses to
+one home bank holds a new insert to that bank, and the scanner at its current
+entry, for as long as the stream lasts. The timeout sweep waits with it. This
+is the known limit on visibility of *Interface of ort*, section *Matching a
+response*.
 
 The macros have no write mask, so every write is a whole word. A write that
 keeps fields of an entry builds the word from a copy read under a lock, and
@@ -1112,10 +1122,16 @@ them, outside CI. ``model/messages.m`` holds the messages: request, response,
 timeout, retry, late and duplicate responses, and the cache's check,
 reservation, record and release. ``model/pipeline.m`` holds the table pipeline
 cycle by cycle, with its tables, the locks, the hold register, the timeout
-actions and only the stalls written here. They check that every request gets
+actions and only the stalls written here, and the overflow banks' order with
+the one-cycle yield to an urgent access. A third size of the pipeline model
+puts two chains on one overflow bank, so that hops meet slot writes and the
+match engine's unlink writes. They check that every request gets
 exactly one completion, that no chain loops or loses an entry, that no slot is
 freed twice, that no stale copy is written back, that a retried atomic never
-executes twice, and that nothing deadlocks.
+executes twice, that nothing deadlocks, and that an insert in progress
+never loses its bank three times in a row nor a scanner read twice to a hop.
+The models leave out the bank prediction that starts a new insert, and they
+retry a lost access in the next cycle where the RTL takes two or three.
 
 The project's own scripts measure what sign-off does not: utilization, the Vt
 mix, hold-buffer area, chain lengths, a scan shift simulation through every
@@ -1145,7 +1161,8 @@ design and the flow's settings to the floorplan and scan targets.
      - under 8% of cell area
      - own script
    * - Static IR drop
-     - 2.4% at the flood's power, and with MBIST
+     - 2.4% at the power of the flood's steady state, and of MBIST's March
+       phase
      - sign-off
    * - Scan chain lengths
      - within 1% of each other

@@ -16,9 +16,13 @@ CROSS_SED = -e 's/^  KEYS: 3;/  KEYS: 4;/' \
             -e 's/^  HOME_ENTRIES: 2;/  HOME_ENTRIES: 3;/' \
             -e 's/^  OVERFLOW_SLOTS: 2;/  OVERFLOW_SLOTS: 1;/'
 
-.PHONY: all model messages pipeline pipeline-cross faults clean
+# third size: requests on both home entries, so two chains share the overflow bank, no retries
+CHAINS_SED = -e 's/^  REQUEST_KEYS: 2;/  REQUEST_KEYS: 3;/' \
+             -e 's/^  MAX_RETRY: 1;/  MAX_RETRY: 0;/'
 
-all model: messages pipeline pipeline-cross
+.PHONY: all model messages pipeline pipeline-cross pipeline-chains faults clean
+
+all model: messages pipeline pipeline-cross pipeline-chains
 
 # Generate, compile and run a verifier. A run passes only with exit status 0, the
 # verifier's own "No error found" and at least one state, within LIMIT seconds.
@@ -75,12 +79,21 @@ $(BUILD)/pipeline_cross.m: pipeline.m
 pipeline-cross: $(BUILD)/pipeline_cross.m
 	$(call verify,$(BUILD)/pipeline_cross.m,pipeline_cross,$(PIPELINE_OPTIONS))
 
+$(BUILD)/pipeline_chains.m: pipeline.m
+	@mkdir -p $(BUILD)
+	sed $(CHAINS_SED) pipeline.m > $@
+	@test $$(grep -c -e '^  REQUEST_KEYS: 3;' -e '^  MAX_RETRY: 0;' $@) -eq 2 \
+	  || { echo "pipeline_chains: sizes not set"; rm -f $@; exit 1; }
+
+pipeline-chains: $(BUILD)/pipeline_chains.m
+	$(call verify,$(BUILD)/pipeline_chains.m,pipeline_chains,$(PIPELINE_OPTIONS))
+
 # planted faults, each expected to fail
 MESSAGE_FAULTS = fault-evict-young fault-responder-holds-replies fault-message-due-recheck \
                  fault-early-key-reuse
 PIPELINE_FAULTS = fault-insert-insert-lock fault-due-recheck fault-single-match-lock \
                   fault-lock-before-reserve fault-hop-stall fault-unlocked-single-write \
-                  fault-issue-before-write
+                  fault-issue-before-write fault-home-yield fault-hop-yield
 
 .PHONY: $(MESSAGE_FAULTS) $(PIPELINE_FAULTS)
 
@@ -119,6 +132,13 @@ fault-unlocked-single-write: $(BUILD)/pipeline_cross.m
 
 fault-issue-before-write: $(BUILD)/pipeline_cross.m
 	$(call expect_failure,$(BUILD)/pipeline_cross.m,$@,$(PIPELINE_OPTIONS),$(call plant,ISSUE_BEFORE_WRITE),write stage overrun)
+
+# three home reads or writes in a row need two home entries besides the insert's
+fault-home-yield: $(BUILD)/pipeline_cross.m
+	$(call expect_failure,$(BUILD)/pipeline_cross.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_HOME_YIELD),started insert starved of its bank)
+
+fault-hop-yield:
+	$(call expect_failure,pipeline.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_HOP_YIELD),scanner read lost to a hop twice)
 
 clean:
 	rm -rf $(BUILD)

@@ -14,6 +14,10 @@ const
   TIMEOUT: 1;
   PROGRESS_CYCLES: 16;
 
+  -- A started insert can lose its bank twice in a row, the second time to a write of the
+  -- match engine, but not three times.
+  LOSS_LIMIT: 3;
+
   -- planted faults, each set by one fault target
   NO_INSERT_INSERT_LOCK: false;
   NO_DUE_RECHECK: false;
@@ -22,6 +26,8 @@ const
   NO_HOP_STALL: false;
   UNLOCKED_SINGLE_WRITE: false;
   ISSUE_BEFORE_WRITE: false;
+  NO_HOME_YIELD: false;
+  NO_HOP_YIELD: false;
 
 type
   Context: scalarset(CONTEXTS);
@@ -76,6 +82,14 @@ type
     reserved: boolean;
     slot: Slot;
     data: Word;
+    urgent: boolean;
+    losses: 0..LOSS_LIMIT;
+  end;
+
+  -- a scanner read of an overflow slot that lost its bank to a hop
+  ScanRetry: record
+    busy: boolean;
+    slot: Slot;
   end;
 
   Action: record
@@ -105,6 +119,7 @@ type
     hopping: Lookup;
     hold: Lookup;
     write: Write;
+    scan: ScanRetry;
     context: array [Context] of ContextState;
   end;
 
@@ -189,6 +204,12 @@ begin
   r.busy := false;
 end;
 
+procedure ClearScan(var r: ScanRetry);
+begin
+  undefine r;
+  r.busy := false;
+end;
+
 procedure Grow(var w: Word);
 begin
   if !isundefined(w.age) then
@@ -241,12 +262,38 @@ begin
   end;
 end;
 
+-- A started insert makes its next access ahead of any new insert, even onto a bank that the
+-- match engine takes, so it can lose the bank. The oldest one goes first.
+function LockedChoice(var s: Machine): 0..WINDOW;
+begin
+  for p: Position do
+    switch s.window[p].state
+    case WRITE_HOME, WRITE_POINTER:
+      return p;
+    case WRITE_SLOT:
+      if s.window[p].reserved then return p; endif;
+    endswitch;
+  endfor;
+  return WINDOW;
+end;
+
+-- the home access of an insert that has lost a bank once goes ahead of the match engine's read
+function HomeYield(var s: Machine): boolean;
+var p: 0..WINDOW;
+begin
+  p := LockedChoice(s);
+  if NO_HOME_YIELD | p = WINDOW then return false; endif;
+  return s.window[p].urgent & s.window[p].state != WRITE_SLOT;
+end;
+
 -- The issue stage takes a timeout action ahead of a response. Neither issues in the cycle
--- after a hop, nor when the match engine writes a home bank, nor onto a locked home index.
+-- after a hop or a held-back hop, nor when the match engine writes a home bank or yields it
+-- to an urgent insert, nor onto a locked home index.
 function Issues(var s: Machine; from_action: boolean): boolean;
 var i: Index;
 begin
   if s.hopping.busy & !NO_HOP_STALL then return false; endif;
+  if HomeYield(s) then return false; endif;
   if s.write.busy & !IsOverflow(s.write.at) & !ISSUE_BEFORE_WRITE then return false; endif;
   if s.action.busy then
     i := HomeOf(s.action.key);
@@ -265,7 +312,8 @@ end;
 
 -- The compare stage: retire or act on a hit, hop on a miss, or finish. A timeout action walks
 -- from home to its slot and acts only if the slot still holds its key and context and is due.
-procedure Compare(var s: Machine; var n: Machine; var c: Lookup;
+-- A hop into a taken overflow bank waits, and the lookup is compared again next cycle.
+procedure Compare(var s: Machine; var n: Machine; var c: Lookup; overflow_taken: boolean;
                   var hop: boolean; var hop_slot: Slot; var next_write: Write);
 var act: boolean;
     done: boolean;
@@ -356,10 +404,25 @@ begin
 
   if hop then
     n.hopping := c;
-    n.hopping.previous := c.at;
-    n.hopping.previous_data := c.data;
-    n.hopping.at := hop_slot + HOME_ENTRIES;
-    n.hopping.data := s.overflow[hop_slot];
+    if overflow_taken then
+      hop := false;
+    else
+      n.hopping.previous := c.at;
+      n.hopping.previous_data := c.data;
+      n.hopping.at := hop_slot + HOME_ENTRIES;
+      n.hopping.data := s.overflow[hop_slot];
+    endif;
+  endif;
+end;
+
+-- a scanner read that finds a due entry posts its action if the action register is free
+procedure Post(var s: Machine; var n: Machine; var w: Word; at: Location; from_action: boolean);
+begin
+  if Due(w) & (from_action | !s.action.busy) then
+    n.action.busy := true;
+    n.action.key := w.key;
+    n.action.context := w.context;
+    n.action.target := at;
   endif;
 end;
 
@@ -373,12 +436,15 @@ var n: Machine;
     write_home: boolean;
     write_overflow: boolean;
     write_granted: boolean;
+    locked: 0..WINDOW;
+    slot_access: boolean;
+    urgent_overflow: boolean;
     hop: boolean;
     hop_slot: Slot;
     next_write: Write;
     home_taken: boolean;
     insert_home: boolean;
-    insert_overflow: boolean;
+    granted: boolean;
     chosen: boolean;
     reserved: boolean;
     free_slot: boolean;
@@ -390,6 +456,24 @@ begin
   write_home := s.write.busy & !IsOverflow(s.write.at);
   write_overflow := s.write.busy & IsOverflow(s.write.at);
 
+  -- An urgent slot write or repeated scanner read holds back a hop into the overflow bank,
+  -- so both are known before the compare stage
+  locked := LockedChoice(s);
+  slot_access := false;
+  urgent_overflow := false;
+  if locked < WINDOW then
+    if s.window[locked].state = WRITE_SLOT & !phantom then
+      slot_access := true;
+      urgent_overflow := s.window[locked].urgent;
+    endif;
+  endif;
+  if s.scan.busy & !write_overflow & !phantom & !slot_access then
+    urgent_overflow := true;
+  endif;
+  if NO_HOP_YIELD then
+    urgent_overflow := false;
+  endif;
+
   -- compare stage: a hopping lookup first, then the hold register, then new read data
   hop := false;
   ClearWrite(next_write);
@@ -399,13 +483,13 @@ begin
       assert !s.hold.busy "hold register overrun";
       n.hold := s.arriving;
     endif;
-    Compare(s, n, s.hopping, hop, hop_slot, next_write);
+    Compare(s, n, s.hopping, write_overflow | urgent_overflow, hop, hop_slot, next_write);
   elsif s.hold.busy then
     assert !s.arriving.busy "read data arrives while the hold register is full";
     ClearLookup(n.hold);
-    Compare(s, n, s.hold, hop, hop_slot, next_write);
+    Compare(s, n, s.hold, write_overflow | urgent_overflow, hop, hop_slot, next_write);
   elsif s.arriving.busy then
-    Compare(s, n, s.arriving, hop, hop_slot, next_write);
+    Compare(s, n, s.arriving, write_overflow | urgent_overflow, hop, hop_slot, next_write);
   endif;
 
   -- issue a home read for the next lookup
@@ -433,8 +517,8 @@ begin
   endif;
   home_taken := issue | write_home;
 
-  -- match write stage: home writes always win, overflow writes lose to a hop
-  write_granted := (write_home & !(ISSUE_BEFORE_WRITE & issue)) | (write_overflow & !hop);
+  -- match write stage: its writes always win the bank
+  write_granted := (write_home & !(ISSUE_BEFORE_WRITE & issue)) | write_overflow;
   if write_granted then
     alias w: s.write do
       if IsOverflow(w.at) then
@@ -482,112 +566,119 @@ begin
     endalias;
   endfor;
 
-  -- insert engine: one bank access a cycle, the oldest entry whose bank is free
+  -- Insert engine, one bank access a cycle. The step of a started insert goes first, and an
+  -- insert that has lost a bank once stays urgent until its last write. A phantom access
+  -- takes the slot write's bank and leaves the insert engine to the other entries.
   chosen := false;
   insert_home := false;
-  insert_overflow := false;
+  if locked < WINDOW then
+    alias e: s.window[locked] do
+      i := HomeOf(e.key);
+      if e.state = WRITE_SLOT then
+        chosen := slot_access;
+        granted := slot_access & !write_overflow & !hop;
+      else
+        chosen := true;
+        insert_home := true;
+        granted := !home_taken;
+      endif;
+      if !granted then
+        assert e.losses + 1 < LOSS_LIMIT "started insert starved of its bank";
+        n.window[locked].urgent := true;
+        n.window[locked].losses := e.losses + 1;
+      else
+        n.window[locked].losses := 0;
+        switch e.state
+        case WRITE_HOME:
+          assert SameWord(s.home[i], e.data) "stale write-back";
+          SetEntry(n.home[i], e, e.data.next_valid, e.data.next);
+          n.valid[i] := true;
+          n.context[e.context] := STORED;
+          ClearInsert(n.window[locked]);
+        case WRITE_SLOT:
+          assert s.allocated[e.slot] "write to a free slot";
+          assert !Live(s.overflow[e.slot]) "write over a live slot";
+          SetEntry(n.overflow[e.slot], e, e.data.next_valid, e.data.next);
+          n.window[locked].state := WRITE_POINTER;
+        case WRITE_POINTER:
+          assert SameWord(s.home[i], e.data) "stale write-back";
+          n.home[i] := e.data;
+          n.home[i].next_valid := true;
+          n.home[i].next := e.slot;
+          n.chain[i] := true;
+          n.context[e.context] := STORED;
+          ClearInsert(n.window[locked]);
+        endswitch;
+      endif;
+    endalias;
+  endif;
+
+  -- first access of the oldest waiting insert whose home bank is free
   for p: Position do
     alias e: s.window[p] do
-      if !chosen & e.state != EMPTY then
+      if !chosen & e.state = WAITING then
         i := HomeOf(e.key);
-        switch e.state
-        case WAITING:
-          if !home_taken
-             & ((UNLOCKED_SINGLE_WRITE & !s.valid[i] & !s.chain[i])
-                | (!MatchLocked(s, i) & (NO_INSERT_INSERT_LOCK | !InsertLocked(s, i, p)))) then
-            if !s.valid[i] & !s.chain[i] then
-              -- single write into a free home entry
-              chosen := true;
-              insert_home := true;
-              assert !Live(s.home[i]) & isundefined(s.home[i].next_valid) "single write over a live word";
-              SetEntry(n.home[i], e, false, 0);
-              n.valid[i] := true;
-              n.context[e.context] := STORED;
-              if e.reserved then
-                n.allocated[e.slot] := false;
-              endif;
-              ClearInsert(n.window[p]);
-            elsif !s.valid[i] then
-              -- free home with a chain behind it: read, then write keeping the pointer
-              chosen := true;
-              insert_home := true;
-              n.window[p].state := WRITE_HOME;
-              n.window[p].data := s.home[i];
-              if e.reserved then
-                n.allocated[e.slot] := false;
-                n.window[p].reserved := false;
-                undefine n.window[p].slot;
-              endif;
-            elsif e.reserved | LOCK_BEFORE_RESERVE then
-              -- busy home: read it under the lock once a slot is reserved
-              chosen := true;
-              insert_home := true;
-              n.window[p].state := WRITE_SLOT;
-              n.window[p].data := s.home[i];
-            endif;
-          endif;
-        case WRITE_HOME:
-          if !home_taken then
+        if !home_taken
+           & ((UNLOCKED_SINGLE_WRITE & !s.valid[i] & !s.chain[i])
+              | (!MatchLocked(s, i) & (NO_INSERT_INSERT_LOCK | !InsertLocked(s, i, p)))) then
+          if !s.valid[i] & !s.chain[i] then
+            -- single write into a free home entry
             chosen := true;
             insert_home := true;
-            assert SameWord(s.home[i], e.data) "stale write-back";
-            SetEntry(n.home[i], e, e.data.next_valid, e.data.next);
+            assert !Live(s.home[i]) & isundefined(s.home[i].next_valid) "single write over a live word";
+            SetEntry(n.home[i], e, false, 0);
             n.valid[i] := true;
             n.context[e.context] := STORED;
-            ClearInsert(n.window[p]);
-          endif;
-        case WRITE_SLOT:
-          if !write_overflow & !phantom & e.reserved then
-            -- the hop is known late, so a losing write tries again next cycle
-            chosen := true;
-            insert_overflow := true;
-            if !hop then
-              assert s.allocated[e.slot] "write to a free slot";
-              assert !Live(s.overflow[e.slot]) "write over a live slot";
-              SetEntry(n.overflow[e.slot], e, e.data.next_valid, e.data.next);
-              n.window[p].state := WRITE_POINTER;
+            if e.reserved then
+              n.allocated[e.slot] := false;
             endif;
-          endif;
-        case WRITE_POINTER:
-          if !home_taken then
+            ClearInsert(n.window[p]);
+          elsif !s.valid[i] then
+            -- free home with a chain behind it: read, then write keeping the pointer
             chosen := true;
             insert_home := true;
-            assert SameWord(s.home[i], e.data) "stale write-back";
-            n.home[i] := e.data;
-            n.home[i].next_valid := true;
-            n.home[i].next := e.slot;
-            n.chain[i] := true;
-            n.context[e.context] := STORED;
-            ClearInsert(n.window[p]);
+            n.window[p].state := WRITE_HOME;
+            n.window[p].data := s.home[i];
+            if e.reserved then
+              n.allocated[e.slot] := false;
+              n.window[p].reserved := false;
+              undefine n.window[p].slot;
+            endif;
+          elsif e.reserved | LOCK_BEFORE_RESERVE then
+            -- busy home: read it under the lock once a slot is reserved
+            chosen := true;
+            insert_home := true;
+            n.window[p].state := WRITE_SLOT;
+            n.window[p].data := s.home[i];
           endif;
-        endswitch;
+        endif;
       endif;
     endalias;
   endfor;
 
-  -- scanner: read an entry in an idle bank cycle and post an action if it is due
-  if has_scan then
+  -- Scanner: a read that lost its overflow bank to a hop is repeated first and holds the hop
+  -- back. Otherwise it reads an entry in an idle bank cycle. A due entry is posted.
+  if s.scan.busy then
+    if !write_overflow & !phantom & !slot_access then
+      assert !hop "scanner read lost to a hop twice";
+      ClearScan(n.scan);
+      if Live(s.overflow[s.scan.slot]) then
+        Post(s, n, s.overflow[s.scan.slot], s.scan.slot + HOME_ENTRIES, from_action);
+      endif;
+    endif;
+  elsif has_scan then
     if IsOverflow(scan_at) then
-      if !write_overflow & !phantom & !insert_overflow & !hop & s.allocated[SlotOf(scan_at)] then
-        alias w: s.overflow[SlotOf(scan_at)] do
-          if Live(w) & Due(w) & (from_action | !s.action.busy) then
-            n.action.busy := true;
-            n.action.key := w.key;
-            n.action.context := w.context;
-            n.action.target := scan_at;
-          endif;
-        endalias;
+      if !write_overflow & !phantom & !slot_access & s.allocated[SlotOf(scan_at)] then
+        if hop then
+          n.scan.busy := true;
+          n.scan.slot := SlotOf(scan_at);
+        elsif Live(s.overflow[SlotOf(scan_at)]) then
+          Post(s, n, s.overflow[SlotOf(scan_at)], scan_at, from_action);
+        endif;
       endif;
     else
       if !home_taken & !insert_home & s.valid[scan_at] then
-        alias w: s.home[scan_at] do
-          if Due(w) & (from_action | !s.action.busy) then
-            n.action.busy := true;
-            n.action.key := w.key;
-            n.action.context := w.context;
-            n.action.target := scan_at;
-          endif;
-        endalias;
+        Post(s, n, s.home[scan_at], scan_at, from_action);
       endif;
     endif;
   endif;
@@ -651,6 +742,8 @@ begin
       s.window[p].key := k;
       s.window[p].context := c;
       s.window[p].reserved := false;
+      s.window[p].urgent := false;
+      s.window[p].losses := 0;
     endif;
   endfor;
   assert placed "window overrun";
@@ -662,10 +755,11 @@ begin
   return exists p: Position do s.window[p].state = EMPTY end;
 end;
 
--- a scanner read matters only where it finds a due entry
+-- A scanner read matters only where it finds a due entry. A repeated read goes first.
 function ScanUseful(var s: Machine; choice: ScanChoice): boolean;
 begin
   if choice = LOCATIONS then return true; endif;
+  if s.scan.busy then return false; endif;
   if IsOverflow(choice) then
     return s.allocated[SlotOf(choice)] & Live(s.overflow[SlotOf(choice)]) & Due(s.overflow[SlotOf(choice)]);
   endif;
@@ -718,7 +812,7 @@ function Idle(var s: Machine): boolean;
 begin
   return (forall c: Context do s.context[c] = FREE end)
        & !s.response.busy & !s.action.busy & !s.arriving.busy & !s.hopping.busy
-       & !s.hold.busy & !s.write.busy
+       & !s.hold.busy & !s.write.busy & !s.scan.busy
        & (forall h: Index do !s.valid[h] & !s.chain[h] end)
        & (forall f: Slot do !s.allocated[f] end);
 end;
@@ -878,6 +972,7 @@ begin
   ClearLookup(m.hopping);
   ClearLookup(m.hold);
   ClearWrite(m.write);
+  ClearScan(m.scan);
   for c: Context do
     m.context[c] := FREE;
   endfor;
@@ -889,11 +984,15 @@ begin
   return !s.response.busy | Issues(s, false);
 end;
 
--- A phantom access stands for a match write from another chain into the same overflow bank,
--- which this configuration cannot make. It keeps an insert's slot write out for a cycle.
+-- A phantom access stands for a hop or a match write from another chain into the same
+-- overflow bank, which the smaller sizes cannot make. It takes the bank from a slot write that
+-- has not lost before, and the insert engine serves another entry in that cycle.
 function PhantomUseful(var s: Machine): boolean;
+var p: 0..WINDOW;
 begin
-  return exists p: Position do s.window[p].state = WRITE_SLOT end;
+  p := LockedChoice(s);
+  if p = WINDOW then return false; endif;
+  return s.window[p].state = WRITE_SLOT & !s.window[p].urgent;
 end;
 
 -- inputs of a cycle: a request, a response (KEYS for none), a tick, a scanner visit and a
