@@ -221,6 +221,21 @@ written in the bench, and not every case was traced to a line of it.
      - ``model/pipeline.m`` (passes). ``timeouts``: retire an entry, re-issue
        its key and context at once, and check that no early retry follows
        (passes).
+   * - C1
+     - A busy-home insert writes home's pointer before its overflow slot
+       write is repeated, when that write lost its cycle to a hop or was
+       refused for an unlink write. A lookup of the home in the cycles
+       between would follow the new pointer to a slot not yet written.
+     - low
+     - None needed: the insert's lock on its home keeps every lookup of that
+       home out until both writes are done (*Locks*). The RTL's comment on
+       the order was left, since the RTL is frozen.
+     - ``hazards``: 105 inserts into a busy home, each accepted in its
+       planned cycle inside streams of lookups that hop through the slot's
+       overflow bank or unlink there, with a lookup of the same home at
+       every offset from -4 to 16 cycles (21 of 21) and the scanner's
+       timeout actions on the same chains (passes). Whether a slot write
+       lost its cycle is not seen at the ports.
    * - C2
      - A response stream in which every lookup hops keeps an overflow bank
        busy. The pipeline model gave the hop absolute priority, while the RTL
