@@ -358,16 +358,20 @@ check-handoff-mbist-fault: $(TAP_FAULT_LIST)
 
 # The whole sign-off: every result rebuilt from the sources, the sign-off
 # command, and the project's own checks of the final netlist. The MBIST
-# variant differs from the main run only in the workload that gives power,
-# so it runs the power and IR checks alone.
+# variant differs from the main run only in the workload and window that
+# give power, so it runs the power and IR checks alone.
 SIGNOFF_OUT = $(BUILD)/signoff
+# A release gives SIGNOFF_ARGS=--release, which holds the main run to the
+# release bars
+SIGNOFF_ARGS ?=
 
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory final BUILD=$(BUILD)
 	status=0; \
-	signoff run signoff/ort.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/main || status=1; \
-	signoff run signoff/ort.toml -D build=$(BUILD) -D workload=mbist -j $(THREADS) --only power,ir \
+	signoff run signoff/ort.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/main \
+		|| status=1; \
+	signoff run signoff/ort.toml -D build=$(BUILD) -D workload=mbist -D window=mbist_march -j $(THREADS) --only power,ir \
 		--out $(SIGNOFF_OUT)/mbist || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_STAGE=final BUILD=$(BUILD) || status=1; \
 	exit $$status

@@ -11,7 +11,7 @@ ort-workload,exceptions,22
 ort-workload,hold_slack_ns,0.017341
 ort-workload,max_delays_ns,1.25
 ort-workload,period_ns,1.25
-ort-workload,power_mw,60.5614
+ort-workload,power_mw,63.0678
 ort-workload,setup_slack_ns,0.135514
 ort-workload,synth_cells,50776
 ort-workload,timed_endpoints,79843
