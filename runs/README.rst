@@ -182,3 +182,33 @@ standard cells and macros, as the flow's design-area report gives it.
      - 31 (18 after repair)
      - 0
      - 19,422
+   * - r16
+     - 2026-12-21 07:20
+     - 9469980 with the windowed bench, on the r12 layout
+     - power and IR of the flood's steady state and MBIST's March phase, PASS
+     - not timed
+     - not timed
+     - not timed
+     - 31
+     - not run
+     - 19,422
+   * - r17
+     - 2026-12-21 06:15
+     - ef94e66, clean build folder
+     - ``make handoff`` with the view checks, PASS; layout equal to r12's
+     - not timed
+     - not timed
+     - not timed
+     - 31
+     - not run
+     - 19,422
+   * - r18
+     - 2026-12-21 08:20
+     - r12 layout
+     - DRC with seeds 2 to 9, 228 of 360 windows, PASS
+     - not timed
+     - not timed
+     - not timed
+     - 31
+     - 0, deck clean
+     - 19,422
