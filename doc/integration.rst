@@ -1,19 +1,24 @@
 Integration notes
 =================
 
-``ort`` is delivered as a hard macro for the chip top, one per port of the
-NIC. It is a rectangle about 235 x 147 um, 1.6 wide to 1 high, with every pin
-on its edge and its supply taken from the bump array above it. The block uses
-every metal layer, M1 to M7 for signals and M8 and M9 for its supply mesh, so
-the top routes no signal across it.
-The ports, registers and behaviour are specified in *Interface of ort*, and
-the floorplan, clocking and budgets in *Architecture of ort*.
+``ort`` is delivered as a hard macro for the chip top, one instance per port
+of the NIC. It is a rectangle of 235.386 x 147.150 um, 1.6 wide to 1 high,
+with every signal pin on its edge and its supply taken from the bump array
+above it. The block uses every metal layer, M1 to M7 for signals and M8 and
+M9 for its supply mesh, so the top routes nothing across it. The ports,
+registers and behaviour are specified in *Interface of ort*, and the
+floorplan, clocking and budgets in *Architecture of ort*.
+
+Figures below come from the runs named beside them (``runs/``). Every figure
+that involves an SRAM rests on the SRAMs' typical-only Liberty, derated by
+10% at both corners, and on the specification's estimate of their power, so
+those figures are estimates.
 
 Hand-off
 --------
 
 ``make handoff`` builds every view from the final layout into
-``build/ort/handoff``.
+``build/ort/handoff`` and then checks them (see *Checks of the hand-off*).
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +31,8 @@ Hand-off
    * - ``ort.lef``
      - Abstract: outline, pins and obstructions
    * - ``ort_slow.lib``, ``ort_fast.lib``
-     - Timing views, one corner each, written with the functional mode's
-       constraints and no port driving cell
+     - Timing views of the functional mode, one corner each, written without
+       the ports' drivers and loads
    * - ``ort.v``
      - Final netlist, without tap and filler cells
    * - ``ort_slow.spef``, ``ort_fast.spef``
@@ -35,19 +40,34 @@ Hand-off
        so both come from the same extraction and differ only in node numbers.
    * - ``sdc/ort_MODE.sdc``
      - Constraints of each mode (``func``, ``shift``, ``mbist``, ``jtag``),
-       written flat from the final layout
+       written flat from the final layout, with the ports' drivers and loads
+       as signed off
    * - ``ort_scan_chains.def``
      - The sixteen scan chains in DEF ``SCANCHAINS`` form, flop by flop
    * - ``ort_tap_instructions.txt``
      - TAP instructions and data registers, generated from the TAP table of
        *Interface of ort*
 
-The views are written from a layout that is not signed off while
-``signoff/pending`` lists misses, and the README says so. Figures of the SRAMs
-rest on their typical-only Liberty and are estimates.
+Outline, pins and layers
+------------------------
 
-Pins
-----
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 235.386 x 147.150 um (34,637 um2), fixed at RTL freeze
+   * - Core
+     - 231.066 x 142.830 um, 2.16 um inside the die
+   * - Signal layers
+     - M1 to M7
+   * - Supply
+     - M8 and M9 mesh, ``VDD`` and ``VSS`` pins as 38 M9 straps each
+   * - Obstructions in the LEF
+     - M1 to M9 over the whole outline, outside the pins
+   * - Routing over the block
+     - None: the top reaches the block only at its pins and its M9 straps
 
 .. list-table::
    :header-rows: 1
@@ -74,37 +94,494 @@ Pins
 
 The west and east edges face the request source and the shared receive
 parser. The top should keep those wires short, because the east ports leave
-the block the smaller part of the period (see the timing budgets of
-*Architecture of ort*).
+the block the smaller part of the period.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` (800 MHz), ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous
 to each other in every mode but scan shift, where the tester drives ``clk``
 and ``pclk`` in phase at 100 MHz. Each has its own clock tree inside the
-block. The port budgets of *Architecture of ort* count from the mean arrival
-of the clock at the block's registers, so the top balances its tree to the
-``clk`` pin against that latency as the timing views give it. The SRAM clock
-pins inside the block are about 50 ps ahead of the registers, which the views
-already contain.
+block. The figures below were measured on the final layout by ``make
+clock-report`` (run r14), in the functional mode, from the clock pin to the
+registers' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest, ps
+     - Mean, ps
+     - Latest, ps
+     - Skew, ps
+   * - ``clk``
+     - slow
+     - 9,879
+     - 265.0
+     - 278.3
+     - 298.5
+     - 33.5
+   * - ``clk``
+     - fast
+     - 9,879
+     - 141.8
+     - 150.0
+     - 156.4
+     - 14.7
+   * - ``pclk``
+     - slow
+     - 73
+     - 81.0
+     - 81.5
+     - 82.8
+     - 1.8
+   * - ``pclk``
+     - fast
+     - 73
+     - 41.8
+     - 42.4
+     - 43.3
+     - 1.5
+   * - ``tck``
+     - slow
+     - 65
+     - 114.3
+     - 114.9
+     - 116.1
+     - 1.8
+   * - ``tck``
+     - fast
+     - 65
+     - 58.7
+     - 59.7
+     - 61.8
+     - 3.1
+
+The SRAM clock pins are clocked 23.8 to 51.7 ps ahead of the registers' mean
+at the slow corner, so that their 55 ps input hold is met mostly by skew. The
+registers behind each port group arrive within 15.7 ps of their clock's mean
+(``req_*``, slow corner).
+
+The port budgets count from the mean clock arrival at the block's registers.
+The top therefore balances its tree to the ``clk`` pin so that the
+registers that face the block are clocked the block's insertion delay later
+than the pin, 278 ps at the slow corner and 150 ps at the fast corner. The
+timing views carry this latency in their arcs, so a top that is timed with
+the views and a propagated clock sees it without further settings. Each
+clock's budgets refer to one register near the mean, which the clock reaches
+at these times after its edge at the input of the port's driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register
+     - Early, ps
+     - Late, ps
+   * - ``clk``
+     - slow
+     - ``u_dac.lru[165]``
+     - 251.6
+     - 295.6
+   * - ``clk``
+     - fast
+     - ``u_dac.out_data[54]``
+     - 140.6
+     - 164.5
+   * - ``pclk``
+     - slow
+     - ``u_apb.address_q[0]``
+     - 73.9
+     - 89.1
+   * - ``pclk``
+     - fast
+     - ``u_apb.address_q[0]``
+     - 38.9
+     - 46.3
+   * - ``tck``
+     - slow
+     - ``u_tap.idcode_shift[18]``
+     - 106.2
+     - 124.2
+   * - ``tck``
+     - fast
+     - ``u_tap.idcode_shift[18]``
+     - 54.8
+     - 63.7
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, from the mean clock arrival at
+the block's registers to the pin for inputs and from the pin to the next
+register for outputs. Minimum delays are 0 ns in every mode. Every port is
+driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, ``mbist``, ``jtag``
+     - ``shift``
+   * - ``req_valid``, ``req_data``, ``rty_ready`` in; ``req_ready``,
+       ``rty_valid``, ``rty_data`` out
+     - ``clk``
+     - 560 ps
+     - 5 ns
+   * - ``rsp_valid``, ``rsp_data`` in; ``rsp_ready`` out
+     - ``clk``
+     - 810 ps
+     - 5 ns
+   * - ``cpl_ready`` in; ``cpl_valid``, ``cpl_data`` out
+     - ``clk``
+     - 625 ps
+     - 5 ns
+   * - ``chk_*``, both ways
+     - ``clk``
+     - 500 ps
+     - 5 ns
+   * - ``apb_*``, both ways
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``tms``, ``tdi`` in
+     - ``tck``
+     - 20 ns
+     - 20 ns
+   * - ``tdo`` out, launched on the falling edge
+     - ``tck``
+     - 10 ns
+     - 10 ns
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in; ``scan_out`` out
+     - ``clk``
+     - 625 ps
+     - 5 ns
+
+Timing views
+------------
+
+The Liberty views are written from the functional mode's constraints, one
+corner a session. The session sets ``timing_view``, and the mode SDC then
+leaves out the ports' drivers and loads (``constraints/boundary.sdc``),
+because a driving cell in the block would be counted into every arc of the
+view. The top brings its own drivers and loads.
+
+The views' setup and hold arcs contain the block's 5% OCV derates, but their
+clock-to-output arcs are nominal, because the view writer derates only the
+checks. Views written with and without the derates differed by up to 37 ps in
+the checks and not at all in the output arcs. The top must therefore derate
+the ``ort`` instance's cell delays (0.95 early, 1.05 late) as it derates its
+own cells, and leave its checks alone. In a trial with the checks derated as
+well, hold read up to 9.6 ps better than in the block.
+
+Only the functional mode has timing views. The test modes are timed in the
+block alone, with the mode SDCs of the hand-off.
+
+Resets
+------
 
 ``rst_n``, ``presetn`` and ``trst_n`` are active low and may be asserted at
-any time. ``rst_n`` and ``presetn`` are synchronized inside the block, and
-their release needs no timing at the top. ``trst_n`` is released with
-``tms`` high, as IEEE 1149.1 asks.
+any time. ``rst_n`` and ``presetn`` are synchronized inside the block for
+assertion and release alike, so ``clk`` or ``pclk`` must run for the domain
+to enter reset, and their release needs no timing at the top. ``trst_n`` is
+asynchronous at the TAP and is released with ``tms`` high, as IEEE 1149.1
+asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``rst_n``
+     - Empties the table and the cache, the pipelines and the output queues,
+       returns every core register and counter to its reset value and clears
+       the MBIST status. The core is in reset from the third rising edge of
+       ``clk`` after ``rst_n`` falls until the third after it rises, and
+       ``req_ready``, ``rsp_ready``, ``chk_req_ready``, ``cpl_valid``,
+       ``rty_valid`` and ``chk_rsp_valid`` are low meanwhile. APB accesses in
+       that time complete with ``apb_pslverr``, and for 64 core cycles after
+       the release.
+   * - ``presetn``
+     - Returns the APB slave to idle, with ``apb_pready`` low. The core and
+       its registers are not affected.
+   * - ``trst_n``
+     - Resets the TAP to Test-Logic-Reset with IDCODE selected. A running
+       MBIST goes on, and its status stays readable.
 
 In functional use ``test_mode`` and ``scan_en`` are tied low, ``scan_in`` may
 be tied off and ``scan_out`` left open.
 
+Power
+-----
+
+The block takes ``VDD`` and ``VSS`` from the bump array at 50 um pitch over
+it, through its own M8 and M9 mesh. The bumps stand on a 50 um grid from
+(25 um, 25 um) at the block's lower-left corner, ``VDD`` and ``VSS`` in a
+checkerboard, and each feeds the M9 straps under its 16 um pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps, at (x, y) in um from the block's lower-left corner
+   * - ``VDD``
+     - (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (25, 125),
+       (125, 125), (225, 125)
+   * - ``VSS``
+     - (75, 25), (175, 25), (25, 75), (125, 75), (225, 75), (75, 125),
+       (175, 125)
+
+Power and drop were measured by the sign-off command's ``power`` and ``ir``
+checks on the final layout (run r16), at the typical corner and 0.7 V, with
+activity from a window of each bench run: the steady state of the request and
+response flood with the scanner running (3.5 us), and the March phase of
+MBIST with all thirteen macros clocked on every cycle (3.2 us). The macros'
+power is the specification's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Current per rail
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Worst rail at 1.25 times the power
+   * - Flood
+     - 63.1 mW
+     - 90 mA
+     - 0.81%
+     - 0.88%
+     - 1.10% (113 mA)
+   * - MBIST March phase
+     - 83.3 mW
+     - 119 mA
+     - 1.16%
+     - 1.31%
+     - 1.64% (149 mA)
+
+The worst drop lies at the home banks of the south row (``VDD`` at home bank 5,
+``VSS`` at home bank 7), between bumps.
+
+The requirement allows 3% of static drop per rail at 1.25 times the power,
+and the levels' drops add. The block takes 1.10% of it in the flood and 1.64%
+while MBIST runs, counted from ideal supplies at its bumps, so the top's grid,
+the bumps and the package have 1.90% and 1.36% left.
+
 Test
 ----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions are in *Interface of ort* and in ``ort_tap_instructions.txt``.
-MBIST of every SRAM is started with ``MBIST_START`` and read with
-``MBIST_STATUS``, and the same status is readable over APB. Scan shift runs at
-100 MHz with ``test_mode`` and ``scan_en`` high, through the chains of
-``ort_scan_chains.def``. The chains invert at every scan flop, because ASAP7's
-scan flop has only an inverted output, and hold a DLL lockup latch where they
-pass between ``clk`` and ``pclk`` flops.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan chains
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, 621 or 622 flops each (9,948
+       scan flops), within 0.16% of each other
+   * - Shift
+     - 100 MHz on ``clk`` and ``pclk`` in phase, ``test_mode`` and
+       ``scan_en`` high, 622 cycles a load
+   * - Lockup latches
+     - 4 DLL latches (``scan_lockup_*``), on chains 8 and 9 where they pass
+       between ``clk`` and ``pclk`` flops
+   * - Not on a chain
+     - The TAP's flops and the reset synchronizers' flops
+   * - Inversion
+     - Every scan flop inverts, because ASAP7's scan flop has only an
+       inverted output. ``ort_scan_chains.def`` lists the flops in order.
+   * - ``scan_en``
+     - Selects shift, and enables every clock gate, so every gated clock runs
+       during shift
+   * - ``test_mode``
+     - High in every test mode. It gates nothing in the core.
+
+MBIST runs March C- on all thirteen macros at once (10 operations a word,
+2,560 ``clk`` cycles, 3.2 us at 800 MHz). The functional ports stop accepting
+transfers while it runs, and the table and the cache are emptied, so it is
+run with the block idle.
+
+Over the TAP, with ``clk`` running and ``rst_n`` released:
+
+1. Load ``MBIST_START`` (1000) into the 4-bit instruction register, and
+   shift a 1 through its 1-bit data register. Update-DR starts MBIST.
+2. Wait at least 2,600 ``clk`` cycles, then load ``MBIST_STATUS`` (1001) and
+   shift out its ``NUM_BANKS`` + 6 bits (15 at 9 banks), least significant
+   first: bit 0 done, bit 1 running, bits 2 + *i* the fail bit of macro *i*.
+3. MBIST has passed when done is 1 and every fail bit is 0.
+
+Over APB, the status register ``MBIST_STATUS`` (0x050) has the same bits.
+A start is given over the TAP only. Macro numbers: home banks H0 to H8 are 0
+to 8, overflow banks O0 and O1 are 9 and 10, cache ways D0 and D1 are 11 and
+12. The done and fail bits stay until the next start or a core reset.
+
+Checks of the hand-off
+----------------------
+
+``make handoff`` runs these checks after it has written the views, and
+``make handoff-check-fault`` shows each failing on a planted fault.
+
+For the timing views, each corner's Liberty and the LEF are read into a top
+of one ``ort``, with the block's clocks, drivers, loads and port budgets, and
+the outside registers on virtual clocks at the reference arrivals above.
+Every port's setup and hold slack is compared with the flat block's at the
+same corner (final database, its extracted parasitics, ``func.sdc``). Where
+the two differ by more than a picosecond, the block takes credit for the
+clock path that a port's register shares with the reference register of its
+budget. The top cannot take it, because its own registers share with the
+block only the clock ahead of the ``clk`` pin, so the views are more
+pessimistic than the block, by up to 28.3 ps (``rty_*`` hold, slow corner),
+and never more than 0.7 ps more optimistic. Without that credit, every port
+slack of the views lies within 5 ps of the block's, which the check
+requires.
+
+The comparison of a clean ``make handoff`` (run r17), in ps. The credit is
+the clock reconvergence pessimism that the block removes on the group's
+worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Corner
+     - Setup, view
+     - Setup, block
+     - Credit
+     - Hold, view
+     - Hold, block
+     - Credit
+   * - ``req``
+     - slow
+     - 150.1
+     - 161.8
+     - 10.4
+     - 44.4
+     - 44.5
+     - 0.0
+   * - ``rty``
+     - slow
+     - 206.4
+     - 207.2
+     - 0.0
+     - 100.5
+     - 128.8
+     - 28.7
+   * - ``rsp``
+     - slow
+     - 149.4
+     - 160.8
+     - 10.4
+     - 60.6
+     - 61.3
+     - 0.0
+   * - ``cpl``
+     - slow
+     - 201.0
+     - 200.4
+     - 0.0
+     - 67.3
+     - 68.1
+     - 0.0
+   * - ``chk``
+     - slow
+     - 195.3
+     - 194.6
+     - 0.0
+     - 56.4
+     - 56.6
+     - 0.0
+   * - ``apb``
+     - slow
+     - 4510.3
+     - 4509.7
+     - 0.0
+     - 51.7
+     - 52.2
+     - 0.0
+   * - TAP
+     - slow
+     - 9703.1
+     - 9711.5
+     - 7.2
+     - 60.5
+     - 61.2
+     - 0.0
+   * - ``req``
+     - fast
+     - 394.7
+     - 396.8
+     - 0.0
+     - 31.3
+     - 31.3
+     - 0.0
+   * - ``rty``
+     - fast
+     - 375.3
+     - 380.7
+     - 5.2
+     - 40.6
+     - 49.8
+     - 9.6
+   * - ``rsp``
+     - fast
+     - 283.0
+     - 282.6
+     - 0.0
+     - 21.2
+     - 21.5
+     - 0.0
+   * - ``cpl``
+     - fast
+     - 377.3
+     - 376.9
+     - 0.0
+     - 27.4
+     - 28.0
+     - 0.0
+   * - ``chk``
+     - fast
+     - 444.8
+     - 444.4
+     - 0.0
+     - 20.6
+     - 21.3
+     - 0.0
+   * - ``apb``
+     - fast
+     - 4741.5
+     - 4740.9
+     - 0.0
+     - 19.3
+     - 19.7
+     - 0.0
+   * - TAP
+     - fast
+     - 9845.5
+     - 9850.6
+     - 3.8
+     - 22.6
+     - 23.1
+     - 0.0
+
+The LEF's pins must match the final DEF's pins and the GDS's pin shapes and
+labels in name, layer and rectangle (810 pins, 882 rectangles on M4, M5 and
+M9). The scan-shift and MBIST simulations run on the hand-off's own netlist
+and scan-chain definition, and the MBIST testbench takes its TAP codes from
+``ort_tap_instructions.txt``. A short script compares the list's codes,
+register width and reset instruction with the TAP's RTL.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' typical-only Liberty, which sign-off and the
+views derate by 10%, or on the specification's estimate of the SRAMs' power:
+
+- every path that starts or ends at an SRAM, the chain hop among them, and
+  the SRAMs' clock lead and hold;
+- the SRAMs' part of the power and of the IR drop (2.5 mW per active 256x64
+  macro and 4 mW per 256x128 macro at 800 MHz);
+- the views' arcs of any port whose path passes through an SRAM.
