@@ -235,7 +235,11 @@ written in the bench, and not every case was traced to a line of it.
        overflow bank or unlink there, with a lookup of the same home at
        every offset from -4 to 16 cycles (21 of 21) and the scanner's
        timeout actions on the same chains (passes). Whether a slot write
-       lost its cycle is not seen at the ports.
+       lost its cycle is not seen at the ports. A probed copy of the build,
+       not kept, counted 80 of the 105 slot writes lost or refused (64 once,
+       16 twice) and 27 lookups held by the lock. With the lock dropped once
+       home's pointer is written, in a copy of the RTL, the case failed and
+       no other run did.
    * - C2
      - A response stream in which every lookup hops keeps an overflow bank
        busy. The pipeline model gave the hop absolute priority, while the RTL

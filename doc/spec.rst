@@ -1113,8 +1113,10 @@ is one ``+test=NAME``:
      - Races timed to the cycle between the ports: inserts that wait for a
        slot while the overflow table is full, a staged insert against a clear
        on a neighbouring home, two inserts into one free home, scanner visits
-       against overflow inserts, and inserts into the homes of a stalled match
-       engine
+       against overflow inserts, inserts into the homes of a stalled match
+       engine, and busy-home inserts whose slot write meets hops and unlinks
+       on its overflow bank while lookups of the home come at every offset
+       from 4 cycles before to 16 after the insert
 
 Two Murphi models check the table's ordering and replay rules at the
 smallest size at which requests collide. ``make model`` runs
