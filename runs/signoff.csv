@@ -1,8 +1,15 @@
 name,figure,value
 ort-workload,bench_cpl_latency,6
 ort-workload,bench_cycles,4327
-ort-workload,bench_insert_rate,0.9971
-ort-workload,bench_match_rate,0.9971
+ort-workload,bench_flood_end_ns,4224.38
+ort-workload,bench_flood_start_ns,724.375
+ort-workload,bench_insert_rate,0.9979
+ort-workload,bench_match_rate,0.9979
+ort-workload,bench_mbist_march_end_ns,13413.1
+ort-workload,bench_mbist_march_start_ns,10209.4
+ort-workload,bench_slot_race_inserts,105
+ort-workload,bench_slot_race_lookups,137
+ort-workload,bench_slot_race_offsets,21
 ort-workload,cell_area_um2,8762
 ort-workload,core_area_um2,33003.2
 ort-workload,die_area_um2,34637
