@@ -212,3 +212,13 @@ standard cells and macros, as the flow's design-area report gives it.
      - 31
      - 0, deck clean
      - 19,422
+   * - r19
+     - 2026-12-21 09:09
+     - 07e5520, clean clone
+     - ``make signoff`` with the release bars, FAIL (record)
+     - +136
+     - 0
+     - +17
+     - 31
+     - 0, deck clean
+     - 19,422
