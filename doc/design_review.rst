@@ -10,9 +10,9 @@ each row names the section of the architecture where the rule now stands.
 
 The last column names the bench run (``+test=NAME``), the Murphi model (run by
 ``make model``) or the run record that covers the case. "Passes" means that
-the bench run passed in the whole sign-off r13 (bench of commit 9a69c89), or
-that the model passed in ``make model`` on commit de9080a (its planted faults
-are listed in ``model/README.rst``). The bench runs are named as a whole: which cases each run holds is
+the bench run passed in the release run r20 (commit d8e40be), or that the
+model passed in ``make model`` on commit 9c7d052 (its planted faults are
+listed in ``model/README.rst``). The bench runs are named as a whole: which cases each run holds is
 written in the bench, and not every case was traced to a line of it.
 
 .. list-table::

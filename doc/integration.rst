@@ -336,7 +336,8 @@ checkerboard, and each feeds the M9 straps under its 16 um pad.
        (175, 125)
 
 Power and drop were measured by the sign-off command's ``power`` and ``ir``
-checks on the final layout (run r16), at the typical corner and 0.7 V, with
+checks on the final layout (run r16, and the same in release 1.0's run
+r20), at the typical corner and 0.7 V, with
 activity from a window of each bench run: the steady state of the request and
 response flood with the scanner running (3.5 us), and the March phase of
 MBIST with all thirteen macros clocked on every cycle (3.2 us). The macros'
@@ -439,7 +440,8 @@ and never more than 0.7 ps more optimistic. Without that credit, every port
 slack of the views lies within 5 ps of the block's, which the check
 requires.
 
-The comparison of a clean ``make handoff`` (run r17), in ps. The credit is
+The comparison of a clean ``make handoff`` (run r17; release 1.0's hand-off in
+run r20 gave the same figures), in ps. The credit is
 the clock reconvergence pessimism that the block removes on the group's
 worst path.
 

@@ -222,3 +222,14 @@ standard cells and macros, as the flow's design-area report gives it.
      - 31
      - 0, deck clean
      - 19,422
+   * - r20
+     - 2026-12-21 10:30
+     - d8e40be, clean clone
+     - release 1.0: ``make signoff`` with the release bars, PASS; hand-off;
+       MBIST variant whole, FAIL (no record row)
+     - +136
+     - 0
+     - +17
+     - 31
+     - 0, deck clean
+     - 19,422
