@@ -226,7 +226,7 @@ standard cells and macros, as the flow's design-area report gives it.
      - 2026-12-21 10:30
      - d8e40be, clean clone
      - release 1.0: ``make signoff`` with the release bars, PASS; hand-off;
-       MBIST variant whole, FAIL (no record row)
+       MBIST variant whole, FAIL (no record row), then PASS with ``--record``
      - +136
      - 0
      - +17

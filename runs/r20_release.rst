@@ -68,6 +68,21 @@ whole. Every other check but power and IR reported the main run's items
 word for word, apart from its folder names, since only the workload and the
 window differ.
 
+The variant was then run whole once more on the same build folder with
+``--record``, as the command asks, in 63 min 48 s. That run writes the
+variant's 24 figures to the sign-off record instead of comparing them, and
+every other check passed::
+
+   PASS  sdc          40 of 40 items passed, 3818 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ort-mbist: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Those rows were committed after the release (commit following 3780412), so
+the released commit itself still lacks them, and a whole run of the variant
+on it fails on the record as above. A later release carries them, and its
+variant run is then judged against them.
+
 The project's own checks of the final netlist (``check-own``)::
 
    vt_mix: pass, SLVT is 2.8% of 58683 cells, limit 25.0%
