@@ -19,7 +19,8 @@ RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 LOGS = $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
 
-RTL_FILES = $(sort $(wildcard rtl/*.v))
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 FLOW_SDC ?= constraints/flow.sdc
 SDC_FILES = $(FLOW_SDC) $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_SDC_DIR = /opt/signoff

@@ -404,17 +404,21 @@ accepted it. Each request with a busy home ahead of it in the window adds up to
 5 cycles, and a window blocked by a full overflow table adds the time until an
 overflow entry is freed.
 
-Matches go first, so this is not a hard bound. Every cycle in which the match
-engine uses the request's bank adds to it, and so does every cycle in which a
-match operation holds the request's home, which lasts as long as a completion
-port that is not ready holds the match engine. Inserts into busy homes go one
-at a time, so a request also waits for every busy-home request ahead of it,
-and each cycle in which the match engine uses an overflow bank can delay a
-busy-home request. The bench saw up to 55 cycles
-under a response flood to one bank (run ``hazards``). The requester must not
-release a request onto the network before its entry is written. The network's
-round trip is far longer than these figures, but the tracker gives no bound
-while responses to the same bank keep arriving.
+Matches go first, so a request also waits for every cycle in which the match
+engine uses its bank or holds its home, and a busy-home request for every
+busy-home request ahead of it, since those go one at a time. That wait is
+bounded. A request that has waited ``AGE_LIMIT`` (16) cycles for the match
+engine is aged and then goes ahead of the match engine's home reads. Under an
+unbroken stream of responses to its home bank, one a cycle, with ``cpl_ready``
+and ``rty_ready`` high, the request at position k of that bank's queue is
+written at most 40k + 8 cycles after the queue's first request was offered.
+While an aged request waits for the match operations in flight on its home
+index to finish, responses with that home index are held at the issue stage,
+so ``rsp_ready`` can fall for a few cycles even though the completion port is
+ready. The stream itself keeps at least 0.889 matches per cycle. Waits for
+``cpl_ready``, ``rty_ready`` and a full overflow table are outside the bound
+and add to it. The requester must not release a request onto the network
+before its entry is written.
 
 Responses are retired in the order they were accepted, and each completion
 leaves in that order. A completion for a timeout may come between them.
@@ -438,8 +442,11 @@ The scanner sweeps the table, home entries then overflow entries. It passes a
 free entry in one cycle, without a bank access, and reads a valid entry at most
 once every ``SCAN_PACE`` cycles, in a cycle its bank is idle. A valid entry
 costs at least 3 cycles, since one read is in flight at a time, and a due entry
-waits until the match engine takes its action. At the reset values a sweep of a
-full table takes about ``4 x (NUM_BANKS x 256 + 512)`` cycles plus those
+waits until the match engine takes its action. A read of a home entry that
+has waited ``AGE_LIMIT`` cycles for its bank is aged and goes ahead of the
+match engine's home read, so under an unbroken stream of responses to its bank
+the scanner waits at most 44 cycles at one entry. At the reset values a sweep
+of a full table takes about ``4 x (NUM_BANKS x 256 + 512)`` cycles plus those
 waits. A due entry is handed to the match engine, which walks its
 chain from the home and acts only if the entry still holds the same key and
 context and is still due. A posted action is served ahead of the next
@@ -532,8 +539,8 @@ value given. Counters are 32 bits, wrap, and are cleared by any write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0A7E_0100 + ``NUM_BANKS``
-     - Block identifier, version 1, and the bank count in bits 7:0
+     - 0x0A7E_0200 + ``NUM_BANKS``
+     - Block identifier, version 2 (release 1.1) in bits 15:8, and the bank count in bits 7:0
    * - 0x004
      - ``CTRL``
      - RW

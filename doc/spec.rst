@@ -236,12 +236,93 @@ match therefore still waits at most one bank cycle for an insert. The pipeline
 model follows these rules (see *Verification*).
 
 Urgency protects only an access that has started. A new insert is chosen only
-when its home bank is expected free of the match engine, and the scanner's
-read of a home entry is never urgent, so an unbroken stream of responses to
-one home bank holds a new insert to that bank, and the scanner at its current
-entry, for as long as the stream lasts. The timeout sweep waits with it. This
-is the known limit on visibility of *Interface of ort*, section *Matching a
-response*.
+when its home bank is expected free of the match engine, and its lock check
+also refuses the home of the response and the action next in line, so a
+stream of responses to one home bank could hold it off for as long as the
+stream lasts, and the scanner's read of a home entry with it. Release 1.1
+bounds both waits with an age count, described next.
+
+Bounded waits
+~~~~~~~~~~~~~
+
+Each request in the insert window, and the scanner's pending read of a home
+entry, counts the cycles that it waits for the match engine. A request counts
+a cycle when it is waiting, no older window request has its home, and its
+bank is the match engine's predicted bank or its home index is locked by a
+match operation in flight or is the home of the response or action next in
+line. The scanner counts every cycle in which its home read is not granted.
+Counts start at 0, saturate at ``AGE_LIMIT`` (a parameter of ``ort``, 16), are
+reset by ``rst_n`` and held at 0 while MBIST owns the banks. A busy-home
+request keeps its count at 0 while the overflow table is full. Overflow reads
+of the scanner keep the rule above.
+
+At ``AGE_LIMIT`` an access is aged:
+
+- At most one insert is aged at a time, the oldest at its limit. The aged
+  insert registers its home index. It is chosen ahead of the other requests
+  whatever the prediction says, and every access it makes is urgent, so the
+  match engine issues no home read to its bank in those cycles.
+- From aging to its last write, the match engine's issue stage holds back a
+  response or timeout action whose home index is the aged insert's, and the
+  aged insert checks only the locks of match operations already in flight.
+  Neither can then wait for the other (design review E1). An aged busy-home
+  insert that finds the overflow table full drops its age and its hold, so it
+  never holds back the responses that would free a slot.
+- An aged scanner read is urgent. It goes ahead of the match engine's home
+  read and of a non-urgent insert on its bank for one cycle. A match
+  write-back and an urgent insert still go first.
+- When an aged access starts on a bank (the aged insert's first access, or the
+  aged scanner read's grant), every other count on that bank restarts at 0.
+  When an insert and the scanner reach the limit on one bank in the same
+  cycle, the one that did not go last goes first, so the two take turns.
+
+No access ever ignores a lock. The counters are ordinary registers and scan
+flops. Release 1.1 also moves the ``ID`` register's version from 1 to 2.
+
+The bounds follow from the pipeline. Take an unbroken stream of responses to
+bank B, one a cycle, with ``cpl_ready`` and ``rty_ready`` high. A request that
+enters the window in cycle L counts from L and reaches the limit in L + 16.
+It ages in L + 17, makes its first access then (the restart of the other
+counts on B) and is written in L + 18, or in L + 21 for a busy home (home read
+in L + 18, slot write, pointer write in L + 21). The next request on B reaches
+its limit 16 counted cycles after the restart, so aged inserts on B start
+``AGE_LIMIT`` + 2 = 18 cycles apart. When the scanner also waits on B, the
+turn can give the next period to the scanner first, so a request waits up to
+two periods, 2 x (``AGE_LIMIT`` + 2) = 36 cycles, for each request ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait under a one-bank stream
+     - Bound (``AGE_LIMIT`` = 16)
+   * - Request at position k of the bank's queue, from the cycle the queue's
+       first request is offered to the cycle it is written
+     - k x (2 x ``AGE_LIMIT`` + 8) + 8 = 40k + 8 cycles
+   * - Scanner at one valid entry, from its read request to its grant
+     - 2 x ``AGE_LIMIT`` + 12 = 44 cycles
+   * - Matches per cycle of the stream
+     - at least 1 - 2 / (``AGE_LIMIT`` + 2) = 0.889
+
+The request bound adds 4 cycles a period for a locked insert's remaining
+steps and a first access held by an operation in flight, and 8 cycles for the
+request's way from the port into the window. The scanner waits at most one
+period for an aged insert (which may itself wait a few cycles for operations
+in flight on its home) and one period of its own. The stream loses the bank
+cycles of at most one aged access per period: two for an aged insert into a
+busy home, or into a free home with a chain behind it, and one for a single
+write or a scanner read. With the scanner waiting as well the loss is three
+cycles in two periods (0.917). Waits for ``cpl_ready``, ``rty_ready``, a full
+overflow table, the action slot and ``SCAN_PACE`` are outside these bounds.
+
+A stream to one home index is already limited by the index's lock, since a
+response waits for the previous one's write-back, to about one match in four
+cycles. An aged insert to that index holds the stream back while the
+operations in flight finish and it writes, a few cycles in each period.
+
+With keys spread evenly, no request waits 16 cycles for the match engine, so
+nothing ages and the insert rate, match rate and completion latency are those
+of release 1.0. The pipeline model checks the rule, E1 included (see
+*Verification*), and bench run ``bounds`` asserts every bound above.
 
 The macros have no write mask, so every write is a whole word. A write that
 keeps fields of an entry builds the word from a copy read under a lock, and

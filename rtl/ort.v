@@ -1,6 +1,7 @@
 // Outstanding-operation tracker of one NIC port
 module ort #(
-    parameter NUM_BANKS = 9
+    parameter NUM_BANKS = 9,
+    parameter AGE_LIMIT = 16
 ) (
     input          clk,
     input          rst_n,
@@ -310,9 +311,19 @@ module ort #(
     wire [1:0]  insert_stored;
     wire        slot_held;
     wire [8:0]  held_slot;
+    wire        aged_valid;
+    wire [11:0] aged_home;
+    wire        aged_blocked;
+    wire        aged_start;
+    wire        scan_read_aged;
+    wire        scan_read_at_limit;
+    wire        scan_read_aged_grant;
+    wire        scan_age_hold;
+    wire [3:0]  scan_read_bank;
 
     ort_insert #(
-        .NUM_BANKS(NUM_BANKS)
+        .NUM_BANKS(NUM_BANKS),
+        .AGE_LIMIT(AGE_LIMIT)
     ) u_insert (
         .clk(clk),
         .reset(table_reset),
@@ -335,6 +346,15 @@ module ort #(
         .entry_home(insert_home),
         .entry_locked(insert_locked),
         .entry_blocked(insert_blocked),
+        .aged_valid(aged_valid),
+        .aged_home(aged_home),
+        .aged_blocked(aged_blocked),
+        .aged_start(aged_start),
+        .scan_bank(scan_read_bank),
+        .scan_at_limit(scan_read_at_limit),
+        .scan_aged(scan_read_aged),
+        .scan_aged_grant(scan_read_aged_grant),
+        .scan_age_hold(scan_age_hold),
         .offer_valid(offer_valid),
         .offer_slot(offer_slot),
         .map_full(map_full),
@@ -364,7 +384,6 @@ module ort #(
     wire        scan_read_valid;
     wire        scan_read_urgent;
     wire        scan_read_overflow;
-    wire [3:0]  scan_read_bank;
     wire [7:0]  scan_read_addr;
     wire        scan_grant;
     wire        scan_lost;
@@ -379,7 +398,8 @@ module ort #(
     wire        post_ready;
 
     ort_timeout #(
-        .NUM_BANKS(NUM_BANKS)
+        .NUM_BANKS(NUM_BANKS),
+        .AGE_LIMIT(AGE_LIMIT)
     ) u_timeout (
         .clk(clk),
         .reset(core_reset),
@@ -404,6 +424,12 @@ module ort #(
         .read_addr(scan_read_addr),
         .read_grant(scan_grant),
         .read_lost(scan_lost),
+        .read_aged(scan_read_aged),
+        .read_at_limit(scan_read_at_limit),
+        .read_aged_grant(scan_read_aged_grant),
+        .age_hold(scan_age_hold),
+        .insert_aged_start(aged_start),
+        .insert_aged_bank(aged_home[11:8]),
         .read_data(scan_rdata),
         .post_valid(post_valid),
         .post_bank(post_bank),
@@ -431,6 +457,8 @@ module ort #(
     wire         yield_home_valid;
     wire [3:0]   yield_home_bank;
     wire [1:0]   yield_overflow;
+    wire         yield_scan_valid;
+    wire [3:0]   yield_scan_bank;
     wire         match_write_valid;
     wire         match_write_overflow;
     wire [3:0]   match_write_bank;
@@ -487,6 +515,8 @@ module ort #(
         .yield_home_valid(yield_home_valid),
         .yield_home_bank(yield_home_bank),
         .yield_overflow(yield_overflow),
+        .yield_scan_valid(yield_scan_valid),
+        .yield_scan_bank(yield_scan_bank),
         .write_valid(match_write_valid),
         .write_overflow(match_write_overflow),
         .write_bank(match_write_bank),
@@ -539,6 +569,7 @@ module ort #(
         .insert_rdata(insert_rdata),
         .scan_valid(scan_read_valid),
         .scan_urgent(scan_read_urgent),
+        .scan_aged(scan_read_aged),
         .scan_overflow(scan_read_overflow),
         .scan_bank(scan_read_bank),
         .scan_addr(scan_read_addr),
@@ -553,12 +584,17 @@ module ort #(
         .action_home(action_home),
         .insert_lock_valid(insert_locked),
         .insert_home(insert_home),
+        .aged_valid(aged_valid),
+        .aged_home(aged_home),
         .head_blocked(head_blocked),
         .action_blocked(action_blocked),
         .insert_blocked(insert_blocked),
+        .aged_blocked(aged_blocked),
         .yield_home_valid(yield_home_valid),
         .yield_home_bank(yield_home_bank),
         .yield_overflow(yield_overflow),
+        .yield_scan_valid(yield_scan_valid),
+        .yield_scan_bank(yield_scan_bank),
         .home_ce(home_ce),
         .home_we(home_we),
         .home_addr(home_addr),

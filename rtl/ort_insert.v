@@ -3,9 +3,13 @@
 // locked insert in progress, else the oldest request that can go. A free home
 // without a chain takes a single write. Any other request locks its home and reads
 // it, and for a busy home it takes a reserved overflow slot in the same cycle, so
-// no lock is ever held while waiting for a slot.
+// no lock is ever held while waiting for a slot. A request that has waited
+// AGE_LIMIT cycles for the match engine ages: it then goes first whatever the
+// prediction says, holds back the match engine's issue on its home index, and
+// makes every access urgent.
 module ort_insert #(
-    parameter NUM_BANKS = 8
+    parameter NUM_BANKS = 8,
+    parameter AGE_LIMIT = 16
 ) (
     input                  clk,
     input                  reset,
@@ -32,6 +36,17 @@ module ort_insert #(
     output [47:0]          entry_home,
     output [3:0]           entry_locked,
     input  [3:0]           entry_blocked,
+
+    output                 aged_valid,
+    output [11:0]          aged_home,
+    input                  aged_blocked,
+    output                 aged_start,
+
+    input  [3:0]           scan_bank,
+    input                  scan_at_limit,
+    input                  scan_aged,
+    input                  scan_aged_grant,
+    output                 scan_age_hold,
 
     input                  offer_valid,
     input  [8:0]           offer_slot,
@@ -88,6 +103,17 @@ module ort_insert #(
     reg        e_chain [0:3];
     reg [3:0]  e_older [0:3];
     reg [3:0]  e_depend [0:3];
+
+    // Waits for the match engine
+    localparam AGE_WIDTH = $clog2(AGE_LIMIT + 1);
+    localparam [AGE_WIDTH-1:0] AGE_TOP = AGE_LIMIT;
+
+    reg [AGE_WIDTH-1:0] e_age [0:3];
+    reg        aged_q;
+    reg [1:0]  aged_entry;
+    reg [3:0]  aged_bank;
+    reg [7:0]  aged_index;
+    reg        scan_turn;
 
     // Locked insert in progress
     reg [2:0]  locked_state;
@@ -161,7 +187,9 @@ module ort_insert #(
     reg [3:0] can_single;
     reg [3:0] can_start;
     reg [3:0] candidate;
+    reg [3:0] oldest;
     reg [3:0] chosen;
+    reg [3:0] single;
     reg [3:0] waiting_for_slot;
 
     always @* begin
@@ -179,7 +207,21 @@ module ort_insert #(
             waiting_for_slot[i] = (e_state[i] == ENTRY_WAIT) & e_home_valid[i] & (e_depend[i] == 4'b0);
         end
         for (i = 0; i < 4; i = i + 1)
-            chosen[i] = candidate[i] & ((candidate & e_older[i]) == 4'b0);
+            oldest[i] = candidate[i] & ((candidate & e_older[i]) == 4'b0);
+    end
+
+    // The aged request checks only the match engine's operations in flight
+    wire aged_waits = aged_q & (e_state[aged_entry] == ENTRY_WAIT) & (e_depend[aged_entry] == 4'b0) & !aged_blocked;
+    wire aged_single = aged_waits & !e_home_valid[aged_entry] & !e_chain[aged_entry];
+    wire aged_locked = aged_waits & (locked_state == STEP_IDLE)
+                     & ((e_chain[aged_entry] & !e_home_valid[aged_entry]) | (e_home_valid[aged_entry] & offer_valid));
+    wire aged_go = aged_single | aged_locked;
+
+    always @* begin
+        for (i = 0; i < 4; i = i + 1) begin
+            chosen[i] = aged_go ? (aged_entry == i[1:0]) : oldest[i];
+            single[i] = aged_go ? ((aged_entry == i[1:0]) & aged_single) : can_single[i];
+        end
     end
 
     // The chosen entry's fields, selected one-hot
@@ -201,7 +243,7 @@ module ort_insert #(
         chosen_request = 41'b0;
         for (i = 0; i < 4; i = i + 1) begin
             chosen_entry = chosen_entry | ({2{chosen[i]}} & i[1:0]);
-            chosen_single = chosen_single | (chosen[i] & can_single[i]);
+            chosen_single = chosen_single | (chosen[i] & single[i]);
             chosen_busy = chosen_busy | (chosen[i] & e_home_valid[i]);
             chosen_chain = chosen_chain | (chosen[i] & e_chain[i]);
             chosen_bank = chosen_bank | ({4{chosen[i]}} & e_bank[i]);
@@ -351,6 +393,79 @@ module ort_insert #(
         end
     end
 
+    // Age counts. A count restarts when an aged access starts on its bank, so
+    // a bank gives the match engine at most one aged access per AGE_LIMIT
+    // counted cycles, and the aged insert and the aged scanner take turns.
+    reg [3:0] held;
+    reg [3:0] no_slot;
+    reg [3:0] restart;
+    reg [3:0] at_limit;
+    reg [3:0] may_age;
+    reg [3:0] ages;
+    reg       limit_on_scan_bank;
+
+    always @* begin
+        limit_on_scan_bank = 1'b0;
+        for (i = 0; i < 4; i = i + 1) begin
+            held[i] = (e_state[i] == ENTRY_WAIT) & (e_depend[i] == 4'b0)
+                    & (entry_blocked[i] | (predict_valid & (predict_bank == e_bank[i])));
+            no_slot[i] = e_home_valid[i] & map_full;
+            restart[i] = (aged_start & (aged_bank == e_bank[i])) | (scan_aged_grant & (scan_bank == e_bank[i]));
+            at_limit[i] = (e_state[i] == ENTRY_WAIT) & (e_depend[i] == 4'b0) & (e_age[i] == AGE_TOP) & !no_slot[i];
+            may_age[i] = at_limit[i] & !((scan_bank == e_bank[i]) & (scan_aged | (scan_turn & scan_at_limit)));
+            limit_on_scan_bank = limit_on_scan_bank | (at_limit[i] & (e_bank[i] == scan_bank));
+        end
+        for (i = 0; i < 4; i = i + 1)
+            ages[i] = may_age[i] & ((may_age & e_older[i]) == 4'b0);
+    end
+
+    wire aged_drop = aged_q & (e_state[aged_entry] == ENTRY_WAIT) & no_slot[aged_entry];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            for (i = 0; i < 4; i = i + 1)
+                e_age[i] <= {AGE_WIDTH{1'b0}};
+            aged_q <= 1'b0;
+            scan_turn <= 1'b0;
+        end else begin
+            for (i = 0; i < 4; i = i + 1) begin
+                if ((load && load_entry == i[1:0]) || restart[i] || no_slot[i])
+                    e_age[i] <= {AGE_WIDTH{1'b0}};
+                else if (held[i] && e_age[i] != AGE_TOP)
+                    e_age[i] <= e_age[i] + 1'b1;
+            end
+
+            if (aged_q) begin
+                if (completing[aged_entry] || aged_drop)
+                    aged_q <= 1'b0;
+            end else if (|ages) begin
+                aged_q <= 1'b1;
+            end
+
+            if (aged_start)
+                scan_turn <= 1'b1;
+            else if (scan_aged_grant)
+                scan_turn <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!aged_q) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                if (ages[i]) begin
+                    aged_entry <= i[1:0];
+                    aged_bank <= e_bank[i];
+                    aged_index <= e_index[i];
+                end
+            end
+        end
+    end
+
+    assign aged_valid = aged_q;
+    assign aged_home = {aged_bank, aged_index};
+    assign aged_start = entry_select & aged_go;
+    assign scan_age_hold = (aged_q & (aged_bank == scan_bank)) | (!scan_turn & limit_on_scan_bank);
+
     // Locked insert registers
     always @(posedge clk) begin
         if (reset) begin
@@ -364,8 +479,9 @@ module ort_insert #(
 
             // Once a step has lost its bank cycle, the rest of this insert goes
             // before the match engine's home reads and hops, so it cannot starve.
+            // An aged insert is urgent from its first access.
             if (locked_state == STEP_IDLE)
-                locked_retry <= 1'b0;
+                locked_retry <= aged_go;
             else if (read_back || slot_back || slot_lost || home_back)
                 locked_retry <= 1'b1;
 
@@ -412,7 +528,7 @@ module ort_insert #(
             cmd_urgent_q <= 1'b0;
         end else begin
             cmd_valid_q <= step_select | entry_select;
-            cmd_urgent_q <= step_select & locked_retry;
+            cmd_urgent_q <= (step_select & locked_retry) | (entry_select & aged_go);
         end
     end
 

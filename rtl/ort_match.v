@@ -59,6 +59,8 @@ module ort_match #(
     input                  yield_home_valid,
     input  [3:0]           yield_home_bank,
     input  [1:0]           yield_overflow,
+    input                  yield_scan_valid,
+    input  [3:0]           yield_scan_bank,
     output                 write_valid,
     output                 write_overflow,
     output [3:0]           write_bank,
@@ -192,9 +194,11 @@ module ort_match #(
                                  : {w_word[63:54], next_retries, now, w_word[40:0]};
 
     // Issue: the home read goes out unless the hold path is full, or the
-    // write-back stage or an urgent insert uses the same bank this cycle.
+    // write-back stage, an urgent insert or an aged scanner read uses the same
+    // bank this cycle.
     wire write_blocks_issue = write_valid & write_home & (w_bank == i_bank);
-    wire yield_blocks_issue = yield_home_valid & (yield_home_bank == i_bank);
+    wire yield_blocks_issue = (yield_home_valid & (yield_home_bank == i_bank))
+                            | (yield_scan_valid & (yield_scan_bank == i_bank));
     wire i_issue = i_valid & !n_valid & !write_blocks_issue & !yield_blocks_issue;
     wire i_free = !i_valid | i_issue;
     wire take_action = act_valid & !action_blocked & i_free;

@@ -63,7 +63,7 @@ module ort_regs #(
     localparam [9:0] ADDR_OUTSTANDING = 10'h012;
     localparam [9:0] ADDR_MBIST_STATUS = 10'h014;
 
-    localparam [31:0] ID_VALUE = 32'h0a7e0100 + NUM_BANKS;
+    localparam [31:0] ID_VALUE = 32'h0a7e0200 + NUM_BANKS;
     localparam COUNTERS = 10;
 
     wire                request_sync;

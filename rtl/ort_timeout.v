@@ -3,9 +3,11 @@
 // in an idle bank cycle, at most one every scan_pace cycles. A due entry is posted
 // to the match engine, which checks it again and acts. The word read waits while
 // the match engine's action slot is full, and a read lost to a hop is repeated
-// with priority over the hops.
+// with priority over the hops. A home read that has waited AGE_LIMIT cycles ages
+// and goes ahead of the match engine's home read for one cycle.
 module ort_timeout #(
-    parameter NUM_BANKS = 8
+    parameter NUM_BANKS = 8,
+    parameter AGE_LIMIT = 16
 ) (
     input                  clk,
     input                  reset,
@@ -33,6 +35,12 @@ module ort_timeout #(
     output [7:0]           read_addr,
     input                  read_grant,
     input                  read_lost,
+    output                 read_aged,
+    output                 read_at_limit,
+    output                 read_aged_grant,
+    input                  age_hold,
+    input                  insert_aged_start,
+    input  [3:0]           insert_aged_bank,
     /* verilator lint_off UNUSEDSIGNAL */
     input  [63:0]          read_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -194,6 +202,38 @@ module ort_timeout #(
             word_issue <= read_data[50:41];
         end
     end
+
+    // Age of a pending home read
+    localparam AGE_WIDTH = $clog2(AGE_LIMIT + 1);
+    localparam [AGE_WIDTH-1:0] AGE_TOP = AGE_LIMIT;
+
+    reg [AGE_WIDTH-1:0] read_age;
+    reg                 read_aged_q;
+
+    wire home_waiting = request_valid & !request_overflow & !read_grant;
+    wire age_restart = insert_aged_start & (insert_aged_bank == request_bank);
+    wire age_full = home_waiting & (read_age == AGE_TOP) & !read_aged_q;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            read_age <= {AGE_WIDTH{1'b0}};
+            read_aged_q <= 1'b0;
+        end else begin
+            if (visit || read_grant || age_restart)
+                read_age <= {AGE_WIDTH{1'b0}};
+            else if (home_waiting && read_age != AGE_TOP)
+                read_age <= read_age + 1'b1;
+
+            if (visit || read_grant)
+                read_aged_q <= 1'b0;
+            else if (age_full && !age_hold)
+                read_aged_q <= 1'b1;
+        end
+    end
+
+    assign read_aged = read_aged_q & request_valid & !request_overflow;
+    assign read_at_limit = age_full;
+    assign read_aged_grant = read_aged_q & read_grant;
 
     assign read_valid = request_valid;
     assign read_urgent = request_urgent;

@@ -2,7 +2,9 @@
 // the insert engine, and the scanner takes idle cycles. On an overflow bank a hop
 // overrides the other requesters through one late select in front of the macro,
 // and a requester that lost its cycle to it is told in the next cycle. A request
-// that has lost once comes back urgent, and the match engine then yields.
+// that has lost once comes back urgent, and the match engine then yields. An aged
+// scanner read goes ahead of the match engine's home read and of a non-urgent
+// insert on its bank.
 module ort_xbar #(
     parameter NUM_BANKS = 8
 ) (
@@ -34,6 +36,7 @@ module ort_xbar #(
 
     input                     scan_valid,
     input                     scan_urgent,
+    input                     scan_aged,
     input                     scan_overflow,
     input  [3:0]              scan_bank,
     input  [7:0]              scan_addr,
@@ -49,13 +52,18 @@ module ort_xbar #(
     input  [11:0]             action_home,
     input  [3:0]              insert_lock_valid,
     input  [47:0]             insert_home,
+    input                     aged_valid,
+    input  [11:0]             aged_home,
     output                    head_blocked,
     output                    action_blocked,
     output [3:0]              insert_blocked,
+    output                    aged_blocked,
 
     output                    yield_home_valid,
     output [3:0]              yield_home_bank,
     output [1:0]              yield_overflow,
+    output                    yield_scan_valid,
+    output [3:0]              yield_scan_bank,
 
     output [NUM_BANKS-1:0]    home_ce,
     output [NUM_BANKS-1:0]    home_we,
@@ -73,6 +81,8 @@ module ort_xbar #(
     reg [NUM_BANKS-1:0]    match_uses;
     reg [NUM_BANKS-1:0]    insert_wants;
     reg [NUM_BANKS-1:0]    scan_wants;
+    reg [NUM_BANKS-1:0]    scan_first;
+    reg [NUM_BANKS-1:0]    insert_goes;
     reg [NUM_BANKS-1:0]    home_ce_r;
     reg [NUM_BANKS-1:0]    home_we_r;
     reg [NUM_BANKS*8-1:0]  home_addr_r;
@@ -88,11 +98,13 @@ module ort_xbar #(
             match_uses[b] = match_reads | match_writes;
             insert_wants[b] = insert_valid & !insert_overflow & (insert_bank == b[3:0]);
             scan_wants[b] = scan_valid & !scan_overflow & (scan_bank == b[3:0]);
+            scan_first[b] = scan_wants[b] & scan_aged & !insert_urgent;
+            insert_goes[b] = insert_wants[b] & !scan_first[b];
             home_ce_r[b] = match_uses[b] | insert_wants[b] | scan_wants[b];
-            home_we_r[b] = match_writes | (!match_uses[b] & insert_wants[b] & insert_write);
+            home_we_r[b] = match_writes | (!match_uses[b] & insert_goes[b] & insert_write);
             home_addr_r[b*8 +: 8] = match_reads ? match_read_index
                                   : match_writes ? match_write_index
-                                  : insert_wants[b] ? insert_addr
+                                  : insert_goes[b] ? insert_addr
                                   : scan_addr;
             home_wdata_r[b*64 +: 64] = match_writes ? match_write_data : insert_wdata;
         end
@@ -141,15 +153,17 @@ module ort_xbar #(
         scan_home_free = 1'b0;
         for (b = 0; b < NUM_BANKS; b = b + 1) begin
             if (insert_bank == b[3:0])
-                insert_home_free = !match_uses[b];
+                insert_home_free = !match_uses[b] & !scan_first[b];
             if (scan_bank == b[3:0])
-                scan_home_free = !match_uses[b] & !insert_wants[b];
+                scan_home_free = !match_uses[b] & !insert_goes[b];
         end
     end
 
     // Urgent requests, which the match engine's home read and hop give way to
     assign yield_home_valid = insert_valid & insert_urgent & !insert_overflow;
     assign yield_home_bank = insert_bank;
+    assign yield_scan_valid = scan_valid & scan_aged & !scan_overflow;
+    assign yield_scan_bank = scan_bank;
     assign yield_overflow = (insert_wants_overflow & {2{insert_urgent}})
                           | (scan_wants_overflow & {2{scan_urgent}} & ~insert_wants_overflow & ~match_writes_overflow);
 
@@ -176,8 +190,8 @@ module ort_xbar #(
         end else begin
             for (b = 0; b < NUM_BANKS; b = b + 1) begin
                 match_land[b] <= match_read_valid & (match_read_bank == b[3:0]);
-                insert_land[b] <= insert_wants[b] & !match_uses[b] & !insert_write;
-                scan_land[b] <= scan_wants[b] & !match_uses[b] & !insert_wants[b];
+                insert_land[b] <= insert_goes[b] & !match_uses[b] & !insert_write;
+                scan_land[b] <= scan_wants[b] & !match_uses[b] & !insert_goes[b];
             end
             scan_land[NUM_BANKS] <= scan_wants_overflow[0] & !match_writes_overflow[0] & !insert_wants_overflow[0];
             scan_land[NUM_BANKS+1] <= scan_wants_overflow[1] & !match_writes_overflow[1] & !insert_wants_overflow[1];
@@ -211,17 +225,21 @@ module ort_xbar #(
     // Lock checks on {bank, index}. The match engine checks its own operations
     // in flight and the inserts that hold a lock. An insert checks the match
     // engine's operations in flight and also the response and action next in
-    // line, so the two never take one home in the same cycle.
+    // line, so the two never take one home in the same cycle. The aged insert
+    // checks only the operations in flight, and its home holds back the
+    // response and the action in line instead, so neither waits on the other.
     reg       head_hit;
     reg       action_hit;
     reg [3:0] insert_hit;
+    reg       aged_hit;
     integer l;
     integer e;
 
     always @* begin
-        head_hit = 1'b0;
-        action_hit = 1'b0;
+        head_hit = aged_valid & (aged_home == head_home);
+        action_hit = aged_valid & (aged_home == action_home);
         insert_hit = 4'b0;
+        aged_hit = 1'b0;
         for (l = 0; l < 4; l = l + 1) begin
             head_hit = head_hit
                      | (match_lock_valid[l] & (match_lock_home[l*12 +: 12] == head_home))
@@ -229,6 +247,7 @@ module ort_xbar #(
             action_hit = action_hit
                        | (match_lock_valid[l] & (match_lock_home[l*12 +: 12] == action_home))
                        | (insert_lock_valid[l] & (insert_home[l*12 +: 12] == action_home));
+            aged_hit = aged_hit | (match_lock_valid[l] & (match_lock_home[l*12 +: 12] == aged_home));
         end
         for (e = 0; e < 4; e = e + 1) begin
             for (l = 0; l < 4; l = l + 1)
@@ -242,5 +261,6 @@ module ort_xbar #(
     assign head_blocked = head_hit;
     assign action_blocked = action_hit;
     assign insert_blocked = insert_hit;
+    assign aged_blocked = aged_hit;
 
 endmodule
