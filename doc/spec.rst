@@ -322,7 +322,7 @@ operations in flight finish and it writes, a few cycles in each period.
 With keys spread evenly, no request waits 16 cycles for the match engine, so
 nothing ages and the insert rate, match rate and completion latency are those
 of release 1.0. The pipeline model checks the rule, E1 included (see
-*Verification*), and bench run ``bounds`` asserts every bound above.
+*Verification*), and bench run ``hazards`` asserts every bound above.
 
 The macros have no write mask, so every write is a whole word. A write that
 keeps fields of an entry builds the word from a copy read under a lock, and
@@ -1197,7 +1197,13 @@ is one ``+test=NAME``:
        against overflow inserts, inserts into the homes of a stalled match
        engine, and busy-home inserts whose slot write meets hops and unlinks
        on its overflow bank while lookups of the home come at every offset
-       from 4 cycles before to 16 after the insert
+       from 4 cycles before to 16 after the insert. Then the bounded waits:
+       a one-bank response stream with a queue of eight requests for that
+       bank and three due entries in it, the same with ``cpl_ready`` held low
+       for 400 cycles, a one-index stream, and inserts into the streamed
+       index. Every bound of *Bounded waits* is asserted from the ports, and
+       the run prints ``insert_wait_max``, ``scan_wait_max`` and
+       ``stream_match_rate``
 
 Two Murphi models check the table's ordering and replay rules at the
 smallest size at which requests collide. ``make model`` runs
