@@ -1200,10 +1200,13 @@ is one ``+test=NAME``:
        from 4 cycles before to 16 after the insert. Then the bounded waits:
        a one-bank response stream with a queue of eight requests for that
        bank and three due entries in it, the same with ``cpl_ready`` held low
-       for 400 cycles, a one-index stream, and inserts into the streamed
-       index. Every bound of *Bounded waits* is asserted from the ports, and
-       the run prints ``insert_wait_max``, ``scan_wait_max`` and
-       ``stream_match_rate``
+       for 400 cycles, a one-index stream, inserts into the streamed index,
+       and the spacing of aged accesses (never two within ``AGE_LIMIT`` + 1
+       cycles on a bank, seen as cycles in which the stream is refused).
+       Every bound of *Bounded waits* is asserted from the ports, and the run
+       prints ``insert_wait_max``, ``scan_wait_max`` and
+       ``stream_match_rate``. The staged-insert races run with the overflow
+       table full, so that the window cannot age past them
 
 Two Murphi models check the table's ordering and replay rules at the
 smallest size at which requests collide. ``make model`` runs
