@@ -5,14 +5,16 @@ The architecture was reviewed before design work, against the requirements,
 by working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review. S1 to S6 come from a second review of
 the changed plan. C1 and C2 were found after sign-off, by reading the RTL
-against the specification and the pipeline model. The architecture was then changed as each row states, and
+against the specification and the pipeline model. E1 to E5 come from a review
+of the plan for release 1.1 (bounded waits, built as a functional ECO). The architecture was then changed as each row states, and
 each row names the section of the architecture where the rule now stands.
 
 The last column names the bench run (``+test=NAME``), the Murphi model (run by
 ``make model``) or the run record that covers the case. "Passes" means that
 the bench run passed in the release run r20 (commit d8e40be), or that the
 model passed in ``make model`` on commit 9c7d052 (its planted faults are
-listed in ``model/README.rst``). The bench runs are named as a whole: which cases each run holds is
+listed in ``model/README.rst``). For rows E1 to E5 it refers to release
+1.1, as each row states. The bench runs are named as a whole: which cases each run holds is
 written in the bench, and not every case was traced to a line of it.
 
 .. list-table::
@@ -255,3 +257,68 @@ written in the bench, and not every case was traced to a line of it.
        known limit.
      - ``model/pipeline.m`` at three sizes (passes), planted faults without
        the home yield and without the hop yield (both caught).
+   * - E1
+     - Responses stream to H3[40] and request R to H3[40] ages. Response B
+       is held at issue by R's hold, but R's lock check still refuses the
+       home of the response next in line, which is B's. B waits for R and R
+       for B, every response stops, timeout actions with them, and the sweep
+       halts. An aged busy-home insert that keeps its hold while the overflow
+       table is full holds back the responses that would free a slot.
+     - high
+     - The aged insert checks only the locks of match operations in flight,
+       its registered home index holds back the response and the action in
+       line, and an aged busy-home insert with no free slot drops its age and
+       hold (*Bounded waits*).
+     - ``model/pipeline.m`` with the in-line check modelled, and a planted
+       fault in which the aged insert still checks the head in line
+       (``fault-aged-checks-line``, caught as no progress), and one in which
+       it keeps its hold with the overflow table full
+       (``fault-aged-keeps-hold``, caught). ``hazards``: a response stream to one home index with
+       an insert to that index, into a free home and behind a resident entry
+       (BENCH_STATUS).
+   * - E2
+     - An aged busy-home insert takes the bank for its home read and its
+       pointer write, a free home with a chain behind it also takes two, and
+       the scanner one, so a one-bank stream loses three cycles in 18
+       (0.83), not two in 16 (0.875). A stream to one home index is
+       lock-limited to about one match in four cycles before anything ages.
+     - high
+     - The figures count each aged access's bank cycles and come from the
+       specification's derivation: at most one aged access per
+       ``AGE_LIMIT`` + 2 cycles on a bank, so at least 0.889 matches per
+       cycle, and the one-index stream is stated as lock-limited (*Bounded
+       waits*).
+     - ``hazards``: ``stream_match_rate`` asserted against 0.889
+       (BENCH_STATUS).
+   * - E3
+     - Eight requests for the hot bank are accepted back to back. With one
+       count per engine restarting at each write, the eighth waits about 150
+       cycles against a promised 32. With a count per request, three
+       requests age together and take the bank in consecutive cycles, and the
+       scanner, served after inserts, misses its bound.
+     - high
+     - Every request counts, one insert is aged at a time, a count restarts
+       when an aged access starts on its bank, and the aged insert and the
+       aged scanner take turns. The bounds are stated by queue position
+       (*Bounded waits*).
+     - ``hazards``: a queue of eight hot-bank requests and a due entry in the
+       same bank under a one-bank stream, every position's bound and the
+       scanner's bound asserted, also after ``cpl_ready`` was held low
+       (BENCH_STATUS).
+   * - E4
+     - The release bars fail a run on a figure or a configuration that the
+       record lacks, as r19 and the 1.0 MBIST variant showed.
+     - high
+     - A whole run of each configuration with ``--record`` is committed
+       before the clean-checkout release run.
+     - RECORD_STATUS
+   * - E5
+     - An ECO's detailed route on a routed block can stop with a pin-access
+       error on untouched nets and finish only once their wires are
+       destroyed too, and the new cells join the hot column where only 6 of
+       12 M4 tracks are free.
+     - medium
+     - The ECO script reroutes the nets that the router names and lists them.
+       The frozen check keeps cells, places, pins, outline and grid, not
+       every untouched wire.
+     - ECO_STATUS

@@ -1215,15 +1215,24 @@ timeout, retry, late and duplicate responses, and the cache's check,
 reservation, record and release. ``model/pipeline.m`` holds the table pipeline
 cycle by cycle, with its tables, the locks, the hold register, the timeout
 actions and only the stalls written here, and the overflow banks' order with
-the one-cycle yield to an urgent access. A third size of the pipeline model
-puts two chains on one overflow bank, so that hops meet slot writes and the
-match engine's unlink writes. They check that every request gets
-exactly one completion, that no chain loops or loses an entry, that no slot is
-freed twice, that no stale copy is written back, that a retried atomic never
-executes twice, that nothing deadlocks, and that an insert in progress
-never loses its bank three times in a row nor a scanner read twice to a hop.
-The models leave out the bank prediction that starts a new insert, and they
-retry a lost access in the next cycle where the RTL takes two or three.
+the one-cycle yield to an urgent access. It also carries the age rule of
+*Bounded waits* with ``AGE_LIMIT`` at 2, the aged insert's hold on its home
+index and the normal insert's lock check against the response and action in
+line, so that its progress check covers review case E1. The pipeline model
+runs at five sizes: two without retries, one with retries, one with four
+requests and a single slot (the only one in which an aged insert finds the
+overflow table full), and one with two chains on one overflow bank and aging
+off, so that hops meet slot writes and the match engine's unlink writes. They
+check that every request gets exactly one completion, that no chain loops or
+loses an entry, that no slot is freed twice, that no stale copy is written
+back, that a retried atomic never executes twice, that nothing deadlocks,
+that an insert in progress never loses its bank three times in a row nor a
+scanner read twice to a hop, that an aged insert makes its last write within
+7 cycles of aging and an aged scanner read is granted within 2, and that
+every size really ages. The models leave out the bank prediction that starts
+a new insert, and they retry a lost access in the next cycle where the RTL
+takes two or three. The waits before aging are bounded by the bench, not by
+the models. ``model/README.rst`` lists the planted faults, E1's among them.
 
 The project's own scripts measure what sign-off does not: utilization, the Vt
 mix, hold-buffer area, chain lengths, a scan shift simulation through every

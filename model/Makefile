@@ -16,13 +16,24 @@ CROSS_SED = -e 's/^  KEYS: 3;/  KEYS: 4;/' \
             -e 's/^  HOME_ENTRIES: 2;/  HOME_ENTRIES: 3;/' \
             -e 's/^  OVERFLOW_SLOTS: 2;/  OVERFLOW_SLOTS: 1;/'
 
-# third size: requests on both home entries, so two chains share the overflow bank, no retries
+# third size: the second one with two requests in flight, each retried once
+RETRY_SED = $(CROSS_SED) \
+            -e 's/^  CONTEXTS: 3;/  CONTEXTS: 2;/' \
+            -e 's/^  MAX_RETRY: 0;/  MAX_RETRY: 1;/'
+
+# fourth size: requests on both home entries, one slot and four requests, so the table fills
+FULL_SED = -e 's/^  REQUEST_KEYS: 2;/  REQUEST_KEYS: 3;/' \
+           -e 's/^  OVERFLOW_SLOTS: 2;/  OVERFLOW_SLOTS: 1;/' \
+           -e 's/^  CONTEXTS: 3;/  CONTEXTS: 4;/'
+
+# fifth size: requests on both home entries, so two chains share the overflow bank, no aging
 CHAINS_SED = -e 's/^  REQUEST_KEYS: 2;/  REQUEST_KEYS: 3;/' \
-             -e 's/^  MAX_RETRY: 1;/  MAX_RETRY: 0;/'
+             -e 's/^  AGING: true;/  AGING: false;/'
 
-.PHONY: all model messages pipeline pipeline-cross pipeline-chains faults clean
+.PHONY: all model messages pipeline pipeline-cross pipeline-retry pipeline-full pipeline-chains \
+        faults clean
 
-all model: messages pipeline pipeline-cross pipeline-chains
+all model: messages pipeline pipeline-cross pipeline-retry pipeline-full pipeline-chains
 
 # Generate, compile and run a verifier. A run passes only with exit status 0, the
 # verifier's own "No error found" and at least one state, within LIMIT seconds.
@@ -79,10 +90,29 @@ $(BUILD)/pipeline_cross.m: pipeline.m
 pipeline-cross: $(BUILD)/pipeline_cross.m
 	$(call verify,$(BUILD)/pipeline_cross.m,pipeline_cross,$(PIPELINE_OPTIONS))
 
+$(BUILD)/pipeline_retry.m: pipeline.m
+	@mkdir -p $(BUILD)
+	sed $(RETRY_SED) pipeline.m > $@
+	@test $$(grep -c -e '^  KEYS: 4;' -e '^  REQUEST_KEYS: 3;' -e '^  HOME_ENTRIES: 3;' \
+	                 -e '^  OVERFLOW_SLOTS: 1;' -e '^  CONTEXTS: 2;' -e '^  MAX_RETRY: 1;' $@) -eq 6 \
+	  || { echo "pipeline_retry: sizes not set"; rm -f $@; exit 1; }
+
+pipeline-retry: $(BUILD)/pipeline_retry.m
+	$(call verify,$(BUILD)/pipeline_retry.m,pipeline_retry,$(PIPELINE_OPTIONS))
+
+$(BUILD)/pipeline_full.m: pipeline.m
+	@mkdir -p $(BUILD)
+	sed $(FULL_SED) pipeline.m > $@
+	@test $$(grep -c -e '^  REQUEST_KEYS: 3;' -e '^  OVERFLOW_SLOTS: 1;' -e '^  CONTEXTS: 4;' $@) -eq 3 \
+	  || { echo "pipeline_full: sizes not set"; rm -f $@; exit 1; }
+
+pipeline-full: $(BUILD)/pipeline_full.m
+	$(call verify,$(BUILD)/pipeline_full.m,pipeline_full,$(PIPELINE_OPTIONS))
+
 $(BUILD)/pipeline_chains.m: pipeline.m
 	@mkdir -p $(BUILD)
 	sed $(CHAINS_SED) pipeline.m > $@
-	@test $$(grep -c -e '^  REQUEST_KEYS: 3;' -e '^  MAX_RETRY: 0;' $@) -eq 2 \
+	@test $$(grep -c -e '^  REQUEST_KEYS: 3;' -e '^  AGING: false;' $@) -eq 2 \
 	  || { echo "pipeline_chains: sizes not set"; rm -f $@; exit 1; }
 
 pipeline-chains: $(BUILD)/pipeline_chains.m
@@ -93,7 +123,9 @@ MESSAGE_FAULTS = fault-evict-young fault-responder-holds-replies fault-message-d
                  fault-early-key-reuse
 PIPELINE_FAULTS = fault-insert-insert-lock fault-due-recheck fault-single-match-lock \
                   fault-lock-before-reserve fault-hop-stall fault-unlocked-single-write \
-                  fault-issue-before-write fault-home-yield fault-hop-yield
+                  fault-issue-before-write fault-home-yield fault-hop-yield \
+                  fault-aged-checks-line fault-aged-keeps-hold fault-aged-urgency \
+                  fault-aged-scan-yield
 
 .PHONY: $(MESSAGE_FAULTS) $(PIPELINE_FAULTS)
 
@@ -114,8 +146,9 @@ fault-early-key-reuse:
 fault-insert-insert-lock:
 	$(call expect_failure,pipeline.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_INSERT_INSERT_LOCK),stale write-back)
 
-fault-due-recheck:
-	$(call expect_failure,pipeline.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_DUE_RECHECK),before the entry)
+# an entry refreshed by a retry between the scanner's read and the action
+fault-due-recheck: $(BUILD)/pipeline_retry.m
+	$(call expect_failure,$(BUILD)/pipeline_retry.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_DUE_RECHECK),before the entry)
 
 fault-single-match-lock:
 	$(call expect_failure,pipeline.m,$@,$(PIPELINE_OPTIONS),$(call plant,SINGLE_MATCH_LOCK),stale write-back)
@@ -130,8 +163,8 @@ fault-hop-stall: $(BUILD)/pipeline_cross.m
 fault-unlocked-single-write: $(BUILD)/pipeline_cross.m
 	$(call expect_failure,$(BUILD)/pipeline_cross.m,$@,$(PIPELINE_OPTIONS),$(call plant,UNLOCKED_SINGLE_WRITE),copy is dead)
 
-fault-issue-before-write: $(BUILD)/pipeline_cross.m
-	$(call expect_failure,$(BUILD)/pipeline_cross.m,$@,$(PIPELINE_OPTIONS),$(call plant,ISSUE_BEFORE_WRITE),write stage overrun)
+fault-issue-before-write: $(BUILD)/pipeline_retry.m
+	$(call expect_failure,$(BUILD)/pipeline_retry.m,$@,$(PIPELINE_OPTIONS),$(call plant,ISSUE_BEFORE_WRITE),write stage overrun)
 
 # three home reads or writes in a row need two home entries besides the insert's
 fault-home-yield: $(BUILD)/pipeline_cross.m
@@ -139,6 +172,19 @@ fault-home-yield: $(BUILD)/pipeline_cross.m
 
 fault-hop-yield:
 	$(call expect_failure,pipeline.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_HOP_YIELD),scanner read lost to a hop twice)
+
+fault-aged-checks-line:
+	$(call expect_failure,pipeline.m,$@,$(PIPELINE_OPTIONS),$(call plant,AGED_CHECKS_LINE),no progress without new traffic)
+
+fault-aged-keeps-hold: $(BUILD)/pipeline_full.m
+	$(call expect_failure,$(BUILD)/pipeline_full.m,$@,$(PIPELINE_OPTIONS),$(call plant,AGED_KEEPS_HOLD),no progress without new traffic)
+
+# responses alternating between two other home entries keep the home bank busy
+fault-aged-urgency: $(BUILD)/pipeline_retry.m
+	$(call expect_failure,$(BUILD)/pipeline_retry.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_AGED_URGENCY),aged insert not written)
+
+fault-aged-scan-yield: $(BUILD)/pipeline_cross.m
+	$(call expect_failure,$(BUILD)/pipeline_cross.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_AGED_SCAN_YIELD),aged scanner read not served)
 
 clean:
 	rm -rf $(BUILD)

@@ -10,13 +10,23 @@ const
   OVERFLOW_SLOTS: 2;
   LOCATIONS: HOME_ENTRIES + OVERFLOW_SLOTS;
   WINDOW: 2;
-  MAX_RETRY: 1;
+  MAX_RETRY: 0;
   TIMEOUT: 1;
   PROGRESS_CYCLES: 16;
 
   -- A started insert can lose its bank twice in a row, the second time to a write of the
   -- match engine, but not three times.
   LOSS_LIMIT: 3;
+
+  -- Release 1.1 bounded waits. The RTL ages at 16 counted cycles. At 2 a count can stand
+  -- between fresh and aged, so a restart of a count that has begun is covered, and every
+  -- further step would only add states. Without AGING no count moves and nothing ages.
+  AGING: true;
+  AGE_LIMIT: 2;
+
+  -- bounds on the wait of an aged insert (aging to last write) and of an aged scanner read
+  AGED_INSERT_LIMIT: 7;
+  AGED_SCAN_LIMIT: 2;
 
   -- planted faults, each set by one fault target
   NO_INSERT_INSERT_LOCK: false;
@@ -28,6 +38,10 @@ const
   ISSUE_BEFORE_WRITE: false;
   NO_HOME_YIELD: false;
   NO_HOP_YIELD: false;
+  AGED_CHECKS_LINE: false;
+  AGED_KEEPS_HOLD: false;
+  NO_AGED_SCAN_YIELD: false;
+  NO_AGED_URGENCY: false;
 
 type
   Context: scalarset(CONTEXTS);
@@ -84,12 +98,30 @@ type
     data: Word;
     urgent: boolean;
     losses: 0..LOSS_LIMIT;
+    count: 0..AGE_LIMIT;
+    aged: boolean;
+    aged_cycles: 0..AGED_INSERT_LIMIT;
+  end;
+
+  -- the aged insert's home index, which the issue stage holds back
+  AgedIndex: record
+    busy: boolean;
+    index: Index;
   end;
 
   -- a scanner read of an overflow slot that lost its bank to a hop
   ScanRetry: record
     busy: boolean;
     slot: Slot;
+  end;
+
+  -- the scanner's read of a home entry, repeated until it gets the bank
+  HomeRead: record
+    busy: boolean;
+    index: Index;
+    count: 0..AGE_LIMIT;
+    aged: boolean;
+    aged_cycles: 0..AGED_SCAN_LIMIT;
   end;
 
   Action: record
@@ -120,6 +152,9 @@ type
     hold: Lookup;
     write: Write;
     scan: ScanRetry;
+    home_read: HomeRead;
+    aged_index: AgedIndex;
+    insert_turn: boolean;
     context: array [Context] of ContextState;
   end;
 
@@ -210,6 +245,18 @@ begin
   r.busy := false;
 end;
 
+procedure ClearHomeRead(var r: HomeRead);
+begin
+  undefine r;
+  r.busy := false;
+end;
+
+procedure ClearAgedIndex(var a: AgedIndex);
+begin
+  undefine a;
+  a.busy := false;
+end;
+
 procedure Grow(var w: Word);
 begin
   if !isundefined(w.age) then
@@ -286,22 +333,62 @@ begin
   return s.window[p].urgent & s.window[p].state != WRITE_SLOT;
 end;
 
+-- the home of the response or timeout action next in line
+function InLine(var s: Machine; i: Index): boolean;
+begin
+  return (s.response.busy & HomeOf(s.response.key) = i)
+       | (s.action.busy & HomeOf(s.action.key) = i);
+end;
+
+-- home index held back at issue from the insert's aging to its last write
+function Held(var s: Machine; i: Index): boolean;
+begin
+  return s.aged_index.busy & s.aged_index.index = i;
+end;
+
+function NoFreeSlot(var s: Machine): boolean;
+begin
+  return forall f: Slot do s.allocated[f] end;
+end;
+
+-- The aged insert makes its first access when the insert engine is free, no match operation
+-- in flight holds its index and a busy home has its slot. It ignores the response and action
+-- in line, which it holds back, and the bank prediction, since the access is urgent.
+function AgedReady(var s: Machine): 0..WINDOW;
+var i: Index;
+begin
+  if !s.aged_index.busy | LockedChoice(s) < WINDOW then return WINDOW; endif;
+  for p: Position do
+    alias e: s.window[p] do
+      if e.state = WAITING & e.aged then
+        i := HomeOf(e.key);
+        if MatchLocked(s, i) | InsertLocked(s, i, p) then return WINDOW; endif;
+        if AGED_CHECKS_LINE & InLine(s, i) then return WINDOW; endif;
+        if s.valid[i] & NoFreeSlot(s) & !LOCK_BEFORE_RESERVE then return WINDOW; endif;
+        return p;
+      endif;
+    endalias;
+  endfor;
+  return WINDOW;
+end;
+
 -- The issue stage takes a timeout action ahead of a response. Neither issues in the cycle
 -- after a hop or a held-back hop, nor when the match engine writes a home bank or yields it
--- to an urgent insert, nor onto a locked home index.
+-- to an urgent insert or an aged scanner read, nor onto a locked or held home index.
 function Issues(var s: Machine; from_action: boolean): boolean;
 var i: Index;
 begin
   if s.hopping.busy & !NO_HOP_STALL then return false; endif;
-  if HomeYield(s) then return false; endif;
+  if HomeYield(s) | (AgedReady(s) < WINDOW & !NO_AGED_URGENCY) then return false; endif;
+  if s.home_read.busy & s.home_read.aged & !NO_AGED_SCAN_YIELD then return false; endif;
   if s.write.busy & !IsOverflow(s.write.at) & !ISSUE_BEFORE_WRITE then return false; endif;
   if s.action.busy then
     i := HomeOf(s.action.key);
-    if !MatchLocked(s, i) & !InsertLocked(s, i, WINDOW) then return from_action; endif;
+    if !MatchLocked(s, i) & !InsertLocked(s, i, WINDOW) & !Held(s, i) then return from_action; endif;
   endif;
   if from_action | !s.response.busy then return false; endif;
   i := HomeOf(s.response.key);
-  return !MatchLocked(s, i) & !InsertLocked(s, i, WINDOW);
+  return !MatchLocked(s, i) & !InsertLocked(s, i, WINDOW) & !Held(s, i);
 end;
 
 procedure Completion(var n: Machine; c: Context);
@@ -426,6 +513,85 @@ begin
   endif;
 end;
 
+-- last write of an insert, which ends an aged insert's hold
+procedure Finish(var s: Machine; var n: Machine; p: Position);
+begin
+  if s.window[p].aged then
+    ClearAgedIndex(n.aged_index);
+  endif;
+  ClearInsert(n.window[p]);
+end;
+
+-- take the lowest slot that is free and not taken earlier in this cycle
+procedure Take(var s: Machine; var n: Machine; p: Position);
+var taken: boolean;
+begin
+  taken := false;
+  for f: Slot do
+    if !taken & !s.allocated[f] & !n.allocated[f] then
+      taken := true;
+      n.allocated[f] := true;
+      n.window[p].reserved := true;
+      n.window[p].slot := f;
+    endif;
+  endfor;
+end;
+
+-- First access of an insert: a single write into a free home, a read of a free home with a
+-- chain behind it, or a read of a busy home, which takes a free slot with it. Every access of
+-- an aged insert is urgent.
+procedure Start(var s: Machine; var n: Machine; p: Position; var started: boolean);
+var i: Index;
+begin
+  alias e: s.window[p] do
+    i := HomeOf(e.key);
+    started := true;
+    if !s.valid[i] & !s.chain[i] then
+      assert !Live(s.home[i]) & isundefined(s.home[i].next_valid) "single write over a live word";
+      SetEntry(n.home[i], e, false, 0);
+      n.valid[i] := true;
+      n.context[e.context] := STORED;
+      Finish(s, n, p);
+    elsif !s.valid[i] then
+      n.window[p].state := WRITE_HOME;
+      n.window[p].data := s.home[i];
+    elsif !NoFreeSlot(s) | LOCK_BEFORE_RESERVE then
+      n.window[p].state := WRITE_SLOT;
+      n.window[p].data := s.home[i];
+      Take(s, n, p);
+    else
+      started := false;
+    endif;
+    if started & n.window[p].state != EMPTY then
+      undefine n.window[p].count;
+      if e.aged then
+        n.window[p].urgent := true;
+      endif;
+    endif;
+  endalias;
+end;
+
+function ScanAged(var s: Machine): boolean;
+begin
+  if !s.home_read.busy then return false; endif;
+  return s.home_read.aged;
+end;
+
+-- A waiting insert counts a cycle in which it waits for the match engine alone: no older
+-- request has its home, and the match engine takes the home bank, holds its index in flight
+-- or has it next in line.
+function WaitsForMatch(var s: Machine; p: Position; bank_taken: boolean): boolean;
+var i: Index;
+begin
+  i := HomeOf(s.window[p].key);
+  if exists q: Position do
+       q < p & s.window[q].state != EMPTY & HomeOf(s.window[q].key) = i
+     end then
+    return false;
+  endif;
+  return bank_taken | MatchLocked(s, i) | InLine(s, i);
+end;
+
 -- one clock cycle, with every register of n computed from s
 procedure Cycle(var s: Machine; has_response: boolean; response_key: Key; tick: boolean;
                 has_scan: boolean; scan_at: Location; phantom: boolean);
@@ -446,9 +612,13 @@ var n: Machine;
     insert_home: boolean;
     granted: boolean;
     chosen: boolean;
-    reserved: boolean;
-    free_slot: boolean;
-    slot: Slot;
+    started: boolean;
+    ready: 0..WINDOW;
+    urgent_home: boolean;
+    scan_first: boolean;
+    aged_started: boolean;
+    aged_scan: boolean;
+    scan_limit: boolean;
 begin
   n := s;
 
@@ -542,29 +712,26 @@ begin
     n.write := next_write;
   endif;
 
-  -- overflow reservation for the oldest insert that finds its home busy
-  reserved := false;
-  for p: Position do
-    alias e: s.window[p] do
-      if !reserved & (e.state = WAITING | e.state = WRITE_SLOT) then
-        if !e.reserved & s.valid[HomeOf(e.key)] then
-          free_slot := false;
-          for f: Slot do
-            if !free_slot & !s.allocated[f] then
-              free_slot := true;
-              slot := f;
-            endif;
-          endfor;
-          if free_slot then
-            reserved := true;
-            n.allocated[slot] := true;
-            n.window[p].reserved := true;
-            n.window[p].slot := slot;
-          endif;
+  -- an insert that locked its home without a slot takes the first one to free
+  if LOCK_BEFORE_RESERVE then
+    for p: Position do
+      if s.window[p].state = WRITE_SLOT then
+        if !s.window[p].reserved then
+          Take(s, n, p);
         endif;
       endif;
-    endalias;
-  endfor;
+    endfor;
+  endif;
+
+  -- An aged scanner read goes ahead of the match engine's home read and of an insert that is
+  -- not urgent. The match engine's write and an urgent insert still go first.
+  urgent_home := AgedReady(s) < WINDOW;
+  if locked < WINDOW then
+    if s.window[locked].urgent & s.window[locked].state != WRITE_SLOT then
+      urgent_home := true;
+    endif;
+  endif;
+  scan_first := ScanAged(s) & !home_taken & !urgent_home;
 
   -- Insert engine, one bank access a cycle. The step of a started insert goes first, and an
   -- insert that has lost a bank once stays urgent until its last write. A phantom access
@@ -580,7 +747,7 @@ begin
       else
         chosen := true;
         insert_home := true;
-        granted := !home_taken;
+        granted := !home_taken & !scan_first;
       endif;
       if !granted then
         assert e.losses + 1 < LOSS_LIMIT "started insert starved of its bank";
@@ -594,7 +761,7 @@ begin
           SetEntry(n.home[i], e, e.data.next_valid, e.data.next);
           n.valid[i] := true;
           n.context[e.context] := STORED;
-          ClearInsert(n.window[locked]);
+          Finish(s, n, locked);
         case WRITE_SLOT:
           assert s.allocated[e.slot] "write to a free slot";
           assert !Live(s.overflow[e.slot]) "write over a live slot";
@@ -607,57 +774,47 @@ begin
           n.home[i].next := e.slot;
           n.chain[i] := true;
           n.context[e.context] := STORED;
-          ClearInsert(n.window[locked]);
+          Finish(s, n, locked);
         endswitch;
       endif;
     endalias;
   endif;
 
-  -- first access of the oldest waiting insert whose home bank is free
+  -- First access. The aged insert goes first and loses only to the match engine's write.
+  -- Otherwise the oldest waiting insert goes whose home bank is free and whose home is
+  -- neither locked nor next in line at the issue stage.
+  aged_started := false;
+  ready := AgedReady(s);
+  if ready < WINDOW then
+    chosen := true;
+    if !home_taken then
+      Start(s, n, ready, started);
+      insert_home := true;
+      aged_started := true;
+    endif;
+  endif;
   for p: Position do
     alias e: s.window[p] do
       if !chosen & e.state = WAITING then
         i := HomeOf(e.key);
-        if !home_taken
+        if !e.aged & !home_taken & !scan_first
            & ((UNLOCKED_SINGLE_WRITE & !s.valid[i] & !s.chain[i])
-              | (!MatchLocked(s, i) & (NO_INSERT_INSERT_LOCK | !InsertLocked(s, i, p)))) then
-          if !s.valid[i] & !s.chain[i] then
-            -- single write into a free home entry
+              | (!MatchLocked(s, i) & (NO_INSERT_INSERT_LOCK | !InsertLocked(s, i, p))
+                 & !InLine(s, i))) then
+          Start(s, n, p, started);
+          if started then
             chosen := true;
             insert_home := true;
-            assert !Live(s.home[i]) & isundefined(s.home[i].next_valid) "single write over a live word";
-            SetEntry(n.home[i], e, false, 0);
-            n.valid[i] := true;
-            n.context[e.context] := STORED;
-            if e.reserved then
-              n.allocated[e.slot] := false;
-            endif;
-            ClearInsert(n.window[p]);
-          elsif !s.valid[i] then
-            -- free home with a chain behind it: read, then write keeping the pointer
-            chosen := true;
-            insert_home := true;
-            n.window[p].state := WRITE_HOME;
-            n.window[p].data := s.home[i];
-            if e.reserved then
-              n.allocated[e.slot] := false;
-              n.window[p].reserved := false;
-              undefine n.window[p].slot;
-            endif;
-          elsif e.reserved | LOCK_BEFORE_RESERVE then
-            -- busy home: read it under the lock once a slot is reserved
-            chosen := true;
-            insert_home := true;
-            n.window[p].state := WRITE_SLOT;
-            n.window[p].data := s.home[i];
           endif;
         endif;
       endif;
     endalias;
   endfor;
 
-  -- Scanner: a read that lost its overflow bank to a hop is repeated first and holds the hop
-  -- back. Otherwise it reads an entry in an idle bank cycle. A due entry is posted.
+  -- Scanner. A read that lost its overflow bank to a hop is repeated first and holds the hop
+  -- back. A home read waits for an idle bank cycle, or goes first once aged. The sweep waits
+  -- for a free action register before it reads a home entry. A due entry is posted.
+  aged_scan := false;
   if s.scan.busy then
     if !write_overflow & !phantom & !slot_access then
       assert !hop "scanner read lost to a hop twice";
@@ -666,6 +823,30 @@ begin
         Post(s, n, s.overflow[s.scan.slot], s.scan.slot + HOME_ENTRIES, from_action);
       endif;
     endif;
+  elsif s.home_read.busy then
+    alias r: s.home_read do
+      if r.aged then
+        granted := scan_first;
+      else
+        granted := !home_taken & !insert_home;
+      endif;
+      if granted then
+        if s.valid[r.index] then
+          Post(s, n, s.home[r.index], r.index, from_action);
+        endif;
+        if r.aged then
+          aged_scan := true;
+          n.insert_turn := true;
+        endif;
+        ClearHomeRead(n.home_read);
+      elsif r.aged then
+        if r.aged_cycles < AGED_SCAN_LIMIT then
+          n.home_read.aged_cycles := r.aged_cycles + 1;
+        endif;
+      elsif AGING & r.count < AGE_LIMIT then
+        n.home_read.count := r.count + 1;
+      endif;
+    endalias;
   elsif has_scan then
     if IsOverflow(scan_at) then
       if !write_overflow & !phantom & !slot_access & s.allocated[SlotOf(scan_at)] then
@@ -676,11 +857,90 @@ begin
           Post(s, n, s.overflow[SlotOf(scan_at)], scan_at, from_action);
         endif;
       endif;
-    else
-      if !home_taken & !insert_home & s.valid[scan_at] then
+    elsif !s.action.busy | from_action then
+      if !home_taken & !insert_home then
         Post(s, n, s.home[scan_at], scan_at, from_action);
+      else
+        n.home_read.busy := true;
+        n.home_read.index := scan_at;
+        n.home_read.count := 1;
+        n.home_read.aged := false;
       endif;
     endif;
+  endif;
+
+  -- Insert age counts. A busy home with no slot to be had holds the count at 0, and the aged
+  -- insert drops its age and hold, so that it never holds back the responses that free slots.
+  for p: Position do
+    alias e: s.window[p] do
+      if e.state = WAITING & n.window[p].state = WAITING then
+        i := HomeOf(e.key);
+        if e.aged then
+          if s.valid[i] & NoFreeSlot(s) & !AGED_KEEPS_HOLD then
+            n.window[p].aged := false;
+            n.window[p].count := 0;
+            undefine n.window[p].aged_cycles;
+            ClearAgedIndex(n.aged_index);
+          endif;
+        elsif s.valid[i] & NoFreeSlot(s) then
+          n.window[p].count := 0;
+        elsif AGING & e.count < AGE_LIMIT & WaitsForMatch(s, p, home_taken) then
+          n.window[p].count := e.count + 1;
+        endif;
+      endif;
+    endalias;
+  endfor;
+
+  -- an aged access restarts every other count on its bank
+  if aged_started | aged_scan then
+    for p: Position do
+      if n.window[p].state = WAITING then
+        if !n.window[p].aged then
+          n.window[p].count := 0;
+        endif;
+      endif;
+    endfor;
+    if n.home_read.busy then
+      n.home_read.count := 0;
+    endif;
+    if aged_started then
+      n.insert_turn := false;
+    endif;
+  endif;
+
+  -- wait of the aged insert and of the aged scanner read
+  for p: Position do
+    if n.window[p].state != EMPTY then
+      if n.window[p].aged & n.window[p].aged_cycles < AGED_INSERT_LIMIT then
+        n.window[p].aged_cycles := n.window[p].aged_cycles + 1;
+      endif;
+    endif;
+  endfor;
+
+  -- Aging: one insert at a time, the oldest at its limit. On a tie with the scanner the one
+  -- that did not go last goes first.
+  ready := WINDOW;
+  for p: Position do
+    if ready = WINDOW & n.window[p].state = WAITING then
+      if !n.window[p].aged & n.window[p].count = AGE_LIMIT then
+        ready := p;
+      endif;
+    endif;
+  endfor;
+  scan_limit := false;
+  if n.home_read.busy then
+    scan_limit := !n.home_read.aged & n.home_read.count = AGE_LIMIT;
+  endif;
+  if ready < WINDOW & !n.aged_index.busy & !ScanAged(n) & !(scan_limit & !n.insert_turn) then
+    n.window[ready].aged := true;
+    undefine n.window[ready].count;
+    n.window[ready].aged_cycles := 0;
+    n.aged_index.busy := true;
+    n.aged_index.index := HomeOf(n.window[ready].key);
+  endif;
+  if scan_limit & !n.aged_index.busy & !(ready < WINDOW & n.insert_turn) then
+    n.home_read.aged := true;
+    n.home_read.aged_cycles := 0;
   endif;
 
   -- response skid
@@ -744,6 +1004,8 @@ begin
       s.window[p].reserved := false;
       s.window[p].urgent := false;
       s.window[p].losses := 0;
+      s.window[p].count := 0;
+      s.window[p].aged := false;
     endif;
   endfor;
   assert placed "window overrun";
@@ -759,7 +1021,7 @@ end;
 function ScanUseful(var s: Machine; choice: ScanChoice): boolean;
 begin
   if choice = LOCATIONS then return true; endif;
-  if s.scan.busy then return false; endif;
+  if s.scan.busy | s.home_read.busy then return false; endif;
   if IsOverflow(choice) then
     return s.allocated[SlotOf(choice)] & Live(s.overflow[SlotOf(choice)]) & Due(s.overflow[SlotOf(choice)]);
   endif;
@@ -812,7 +1074,7 @@ function Idle(var s: Machine): boolean;
 begin
   return (forall c: Context do s.context[c] = FREE end)
        & !s.response.busy & !s.action.busy & !s.arriving.busy & !s.hopping.busy
-       & !s.hold.busy & !s.write.busy & !s.scan.busy
+       & !s.hold.busy & !s.write.busy & !s.scan.busy & !s.home_read.busy
        & (forall h: Index do !s.valid[h] & !s.chain[h] end)
        & (forall f: Slot do !s.allocated[f] end);
 end;
@@ -914,6 +1176,24 @@ begin
   return true;
 end;
 
+-- The aged index register names the one aged insert, and the scanner is never aged beside it.
+function AgingSound(): boolean;
+var aged: 0..WINDOW;
+begin
+  aged := 0;
+  for p: Position do
+    if m.window[p].state != EMPTY then
+      if m.window[p].aged then
+        aged := aged + 1;
+        if !m.aged_index.busy then return false; endif;
+        if m.aged_index.index != HomeOf(m.window[p].key) then return false; endif;
+      endif;
+    endif;
+  endfor;
+  if m.aged_index.busy & (aged != 1 | ScanAged(m)) then return false; endif;
+  return true;
+end;
+
 -- every outstanding request held exactly once, where a response can find it
 function ContextsSound(): boolean;
 var table: array [Context] of 0..LOCATIONS;
@@ -973,6 +1253,9 @@ begin
   ClearLookup(m.hold);
   ClearWrite(m.write);
   ClearScan(m.scan);
+  ClearHomeRead(m.home_read);
+  ClearAgedIndex(m.aged_index);
+  m.insert_turn := true;
   for c: Context do
     m.context[c] := FREE;
   endfor;
@@ -1027,3 +1310,32 @@ invariant "request lost, duplicated or out of its chain"
 
 invariant "no progress without new traffic"
   Progresses();
+
+invariant "aged insert not written within AGED_INSERT_LIMIT cycles"
+  forall p: Position do
+    m.window[p].state = EMPTY | !m.window[p].aged | m.window[p].aged_cycles < AGED_INSERT_LIMIT
+  end;
+
+invariant "aged scanner read not served within AGED_SCAN_LIMIT cycles"
+  !ScanAged(m) | m.home_read.aged_cycles < AGED_SCAN_LIMIT;
+
+invariant "aged index register out of step with the window"
+  AgingSound();
+
+-- Each size that ages must reach these states, so that the checks above are not vacuous.
+cover "aged insert holding back the response in line"
+  !AGING | (m.aged_index.busy & m.response.busy & HomeOf(m.response.key) = m.aged_index.index);
+
+cover "aged insert writing its slot"
+  !AGING | exists p: Position do m.window[p].state = WRITE_SLOT & m.window[p].aged end;
+
+cover "aged scanner read"
+  !AGING | ScanAged(m);
+
+cover "scanner read at its limit behind the aged insert"
+  !AGING | (m.aged_index.busy & m.home_read.busy & !m.home_read.aged & m.home_read.count = AGE_LIMIT);
+
+cover "insert at its limit behind the aged scanner read"
+  !AGING | (ScanAged(m) & exists p: Position do
+                            m.window[p].state = WAITING & !m.window[p].aged & m.window[p].count = AGE_LIMIT
+                          end);
