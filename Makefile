@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 .PHONY: all synth floorplan place place-timing place-congestion cts grt grt-timing route route-timing eco \
 	eco-timing final final-timing picture handoff signoff ci-flow trial-synth \
 	check-floorplan check-floorplan-fault flow-checks flow-checks-fault equivalence equivalence-fault \
-	clean-flow FORCE
+	clean-flow signoff-mbist FORCE
 
 all: place
 
@@ -189,11 +189,31 @@ $(BUILD)/eco/done: $(KEYS)/eco.key
 eco-timing: $(BUILD)/eco/done
 	$(call mode_timing,5_route,$(BUILD)/eco)
 
-# Final database, DEF, netlist and GDS
+# Release 1.0, the routed base of release 1.1's functional ECO. Its RTL is
+# rtl/ with eco/rtl_1_0.patch applied, and it is built by the full flow in
+# $(BUILD)/base (make base). Release 1.1 is that layout with the ECO applied.
+BASE_BUILD = $(BUILD)/base
+BASE_RTL = $(BUILD)/rtl_1_0
+
+.PHONY: base base-rtl
+base-rtl:
+	rm -rf $(BASE_RTL)
+	mkdir -p $(BASE_RTL)
+	cp $(RTL_FILES) $(BASE_RTL)/
+	patch -s -p2 -d $(BASE_RTL) < eco/rtl_1_0.patch
+
+base: base-rtl
+	$(MAKE) --no-print-directory final BUILD=$(BASE_BUILD) RTL_DIR=$(BASE_RTL) FINAL_INPUT=eco
+
+include scripts/functional_eco.mk
+
+# Final database, DEF, netlist and GDS, after the timing ECO (the base) or
+# after the functional ECO on the base (release 1.1)
+FINAL_INPUT ?= fneco
 final: $(BUILD)/final/$(DESIGN).def
 
-$(KEYS)/final.key: $(BUILD)/eco/done FORCE
-	@scripts/stage_key.sh $@ $(KEYS)/eco.key flow/pre_final.tcl flow/export.tcl --
+$(KEYS)/final.key: $(BUILD)/$(FINAL_INPUT)/done FORCE
+	@scripts/stage_key.sh $@ $(KEYS)/$(FINAL_INPUT).key flow/pre_final.tcl flow/export.tcl --
 
 $(BUILD)/final/$(DESIGN).def: $(KEYS)/final.key
 	rm -rf $(BUILD)/final
@@ -377,6 +397,11 @@ signoff:
 	$(MAKE) --no-print-directory check-own CHECK_STAGE=final BUILD=$(BUILD) || status=1; \
 	exit $$status
 
+# The MBIST variant run whole on the layout that make signoff built
+signoff-mbist:
+	signoff run signoff/ort.toml -D build=$(BUILD) -D workload=mbist -D window=mbist_march -j $(THREADS) $(SIGNOFF_ARGS) \
+		--out $(SIGNOFF_OUT)/mbist-whole
+
 # CI: synthesis and placement, then the checks of the placed design
 ci-flow: place flow-checks check-floorplan equivalence
 	@echo "ci-flow: placed DEF for the early sign-off run: $(BUILD)/place/$(DESIGN).def"
@@ -446,3 +471,6 @@ model:
 	$(MAKE) --no-print-directory -C model
 
 FORCE:
+
+# The ECO needs the routed base
+$(KEYS)/fneco.key: base

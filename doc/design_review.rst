@@ -275,7 +275,7 @@ written in the bench, and not every case was traced to a line of it.
        it keeps its hold with the overflow table full
        (``fault-aged-keeps-hold``, caught). ``hazards``: a response stream to one home index with
        an insert to that index, into a free home and behind a resident entry
-       (BENCH_STATUS).
+       (passes, sign-off bench run on commit f3f189e).
    * - E2
      - An aged busy-home insert takes the bank for its home read and its
        pointer write, a free home with a chain behind it also takes two, and
@@ -289,7 +289,7 @@ written in the bench, and not every case was traced to a line of it.
        cycle, and the one-index stream is stated as lock-limited (*Bounded
        waits*).
      - ``hazards``: ``stream_match_rate`` asserted against 0.889
-       (BENCH_STATUS).
+       (passes, sign-off bench run on commit f3f189e).
    * - E3
      - Eight requests for the hot bank are accepted back to back. With one
        count per engine restarting at each write, the eighth waits about 150
@@ -301,17 +301,18 @@ written in the bench, and not every case was traced to a line of it.
        when an aged access starts on its bank, and the aged insert and the
        aged scanner take turns. The bounds are stated by queue position
        (*Bounded waits*).
-     - ``hazards``: a queue of eight hot-bank requests and a due entry in the
-       same bank under a one-bank stream, every position's bound and the
+     - ``hazards``: a queue of eight hot-bank requests and three due entries
+       in the same bank under a one-bank stream, every position's bound and the
        scanner's bound asserted, also after ``cpl_ready`` was held low
-       (BENCH_STATUS).
+       (passes, sign-off bench run on commit f3f189e).
    * - E4
      - The release bars fail a run on a figure or a configuration that the
        record lacks, as r19 and the 1.0 MBIST variant showed.
      - high
      - A whole run of each configuration with ``--record`` is committed
        before the clean-checkout release run.
-     - RECORD_STATUS
+     - Not yet covered. No whole run of release 1.1 has been made, because
+       its layout is not finished (r21).
    * - E5
      - An ECO's detailed route on a routed block can stop with a pin-access
        error on untouched nets and finish only once their wires are
@@ -321,4 +322,7 @@ written in the bench, and not every case was traced to a line of it.
      - The ECO script reroutes the nets that the router names and lists them.
        The frozen check keeps cells, places, pins, outline and grid, not
        every untouched wire.
-     - ECO_STATUS
+     - ``flow/functional_eco.tcl`` destroys and reroutes the nets that the
+       router names and lists them in its report. On a small test patch (r21)
+       the router named none. Not yet run on the release 1.1 patch, and the
+       frozen check has not run (r21).

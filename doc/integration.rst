@@ -14,6 +14,32 @@ that involves an SRAM rests on the SRAMs' typical-only Liberty, derated by
 10% at both corners, and on the specification's estimate of their power, so
 those figures are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 changes behaviour only. It is built as the release 1.0 layout
+with a functional ECO applied, so the outline, the pins and their order, the
+layers, the macros and the supply grid stay those of 1.0, and the LEF's pins
+will equal 1.0's. Its RTL, testbench and models are done, but its layout is
+not yet finished (record r21), so the views and figures in these notes are
+still those of release 1.0. The chip top will see these changes:
+
+- A new insert and the timeout scanner no longer wait without bound while
+  responses stream to one home bank. Under an unbroken stream to one bank,
+  one response a cycle with ``cpl_ready`` and ``rty_ready`` high, the request
+  at position k of that bank's queue is written within 40k + 8 cycles of the
+  queue's first request being offered, the scanner waits at most 44 cycles at
+  one entry, and the stream keeps at least 0.889 matches per cycle
+  (*Architecture of ort*, section *Bounded waits*). With keys spread evenly
+  nothing changes.
+- ``rsp_ready`` can now fall for a few cycles while the completion port is
+  ready: a request that has waited 16 cycles holds back responses to its home
+  index until it is written, and the response queue at the pins then fills.
+  A response stream to one home index was already limited by that index's
+  lock to about one match in four cycles.
+- The ``ID`` register reads 0x0A7E_0200 + ``NUM_BANKS`` (version 2), so
+  software can tell 1.1 from 1.0.
+
 Hand-off
 --------
 

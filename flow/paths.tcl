@@ -194,6 +194,7 @@ if {$::env(PATHS_RISKS)} {
   set overflow_address [must_find "overflow bank address" [get_pins -of_objects $overflow -filter "name =~ addr_in*"]]
   set overflow_enable [must_find "overflow bank enable" [get_pins -of_objects $overflow -filter "name == ce_in"]]
   set home_address [must_find "home bank address" [get_pins -of_objects $home -filter "name =~ addr_in*"]]
+  set home_enable [must_find "home bank enable" [get_pins -of_objects $home -filter "name == ce_in"]]
 
   set register_clocks [all_registers -edge_triggered -clock_pins]
   set register_data [all_registers -edge_triggered -data_pins]
@@ -209,6 +210,9 @@ if {$::env(PATHS_RISKS)} {
     "registers to u_cpl_out" [list -from $register_clocks -to [module_pins u_cpl_out. -data_pins]] \
     "cpl_ready to registers" [list -from [must_find "completion ready" [get_ports cpl_ready]]] \
     "registers to cpl outputs" [list -to [must_find "completion outputs" [get_ports {cpl_valid cpl_data[*]}]]] \
+    "aged home to match issue" [list -from [module_pins u_insert.aged_ -clock_pins] -to [module_pins u_match. -data_pins]] \
+    "aged scanner to home address" [list -from [module_pins u_timeout.read_aged -clock_pins] -to $home_address] \
+    "aged scanner to home enable" [list -from [module_pins u_timeout.read_aged -clock_pins] -to $home_enable] \
   ]
 
   puts $report "== risk paths, $mode, $corner corner, setup"

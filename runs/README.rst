@@ -233,3 +233,15 @@ standard cells and macros, as the flow's design-area report gives it.
      - 31
      - 0, deck clean
      - 19,422
+   * - r21
+     - 2026-12-21 20:30
+     - 6dbdb16 to f3f189e
+     - release 1.1 by functional ECO, not finished: base rebuilt byte-equal
+       to 1.0; cone patch routed but missed setup; rewired patch failed its
+       own check; 1.1 as a new layout for scale (``--only slack``)
+     - -625 (cone patch, own timing); +95.0 (new layout, sign-off)
+     - not summed
+     - +11.6 (cone patch); +18.4 (new layout)
+     - not read
+     - not read
+     - not read

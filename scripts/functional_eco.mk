@@ -1,0 +1,53 @@
+# Functional ECO on the routed base: the patch from the base's netlist to the
+# new synthesized one, then the layout script on the base's routed database.
+# It writes the database that the final stage reads.
+BASE_BUILD ?= $(BUILD)/base
+BASE_RESULTS = $(BASE_BUILD)/flow/results/asap7/$(DESIGN)/base
+FNECO = $(BUILD)/fneco
+FNECO_ROUNDS = 5
+
+ECO_PATCH_ARGS = --layout $(BASE_BUILD)/final/$(DESIGN).v --target $(SYNTH_DIR)/$(DESIGN).v --liberty $(SLOW_LIBS) \
+	--counterexamples $(FNECO)/counterexamples.txt --models $(FNECO)/models
+
+$(KEYS)/fneco.key: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	@scripts/stage_key.sh $@ $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc $(BASE_BUILD)/final/$(DESIGN).v \
+		$(BASE_BUILD)/final/$(DESIGN).def $(BASE_BUILD)/final/scan_chains.def $(SYNTH_DIR)/$(DESIGN).v \
+		scripts/eco_patch.py flow/functional_eco.tcl flow/scan_util.tcl -- "$(SLOW_LIBS)"
+
+# The patch is proven with its registers cut before the layout is touched.
+# A counterexample of the proof joins the patterns, and the patch is built
+# again.
+$(FNECO)/done: $(KEYS)/fneco.key
+	rm -rf $(FNECO)
+	mkdir -p $(FNECO)/models $(RESULTS)
+	for round in $$(seq $(FNECO_ROUNDS)); do \
+		python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --def $(BASE_BUILD)/final/$(DESIGN).def \
+			--patch $(FNECO)/patch.tcl > $(FNECO)/patch.log 2>&1 || { tail -30 $(FNECO)/patch.log; exit 1; }; \
+		yosys-abc -c "cec $(FNECO)/models/target.aig $(FNECO)/models/patched.aig" > $(FNECO)/proof.log 2>&1; \
+		grep -q 'Networks are equivalent' $(FNECO)/proof.log && break; \
+		grep -q 'NOT EQUIVALENT' $(FNECO)/proof.log || { tail -5 $(FNECO)/proof.log; exit 1; }; \
+		python3 scripts/eco_patch.py --add-counterexample $(FNECO)/proof.log --models $(FNECO)/models \
+			--counterexamples $(FNECO)/counterexamples.txt; \
+	done
+	grep -v '^MISMATCH' $(FNECO)/patch.log
+	grep 'Networks are equivalent' $(FNECO)/proof.log
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	ECO_BASE_ODB=$(abspath $(BASE_RESULTS)/5_route.odb) ECO_PATCH=$(abspath $(FNECO)/patch.tcl) \
+		ECO_CHAINS=$(abspath $(BASE_BUILD)/final/scan_chains.def) ECO_REPORT=$(abspath $(FNECO)/functional_eco.rpt) \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) RUN_LOG_NAME_STEM=5_5_functional_eco \
+		> $(FNECO)/functional_eco.log 2>&1 || { tail -30 $(FNECO)/functional_eco.log; exit 1; }
+	grep '^Functional ECO' $(FNECO)/functional_eco.log
+	cp $(RESULTS)/scan_chains.def $(FNECO)/scan_chains.def
+	touch $@
+
+# The proof must fail on the patch with one endpoint's rewiring left out
+.PHONY: fneco-proof-fault
+fneco-proof-fault: $(FNECO)/done
+	mkdir -p $(FNECO)/fault
+	awk '/^set ::eco_pins/ { pins = 1 } pins && !done && /^  \{\{[^}]*\} \{D\} / { done = 1; next } { print }' \
+		$(FNECO)/patch.tcl > $(FNECO)/fault/patch.tcl
+	python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS:$(FNECO)/models=$(FNECO)/fault) \
+		--patch $(FNECO)/fault/patch.tcl > $(FNECO)/fault/patch.log 2>&1 || true
+	yosys-abc -c "cec $(FNECO)/fault/target.aig $(FNECO)/fault/patched.aig" > $(FNECO)/fault/proof.log 2>&1 || true
+	grep 'NOT EQUIVALENT' $(FNECO)/fault/proof.log
+	@echo "fneco-proof-fault: the proof failed on the patch without one endpoint's rewiring"
