@@ -44,7 +44,7 @@ $(FNECO)/done: $(KEYS)/fneco.key
 .PHONY: fneco-proof-fault
 fneco-proof-fault: $(FNECO)/done
 	mkdir -p $(FNECO)/fault
-	awk '/^set ::eco_pins/ { pins = 1 } pins && !done && /^  \{\{[^}]*\} \{D\} / { done = 1; next } { print }' \
+	awk '/^set ::eco_pins/ { pins = 1 } pins && !done && / \{D\} / && !/^  \{\{eco11_/ { done = 1; next } { print }' \
 		$(FNECO)/patch.tcl > $(FNECO)/fault/patch.tcl
 	python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS:$(FNECO)/models=$(FNECO)/fault) \
 		--patch $(FNECO)/fault/patch.tcl > $(FNECO)/fault/patch.log 2>&1 || true
