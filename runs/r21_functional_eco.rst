@@ -77,9 +77,15 @@ insert engine's choice, which loads its command register.
 
 The rewired patch failed because some nets that are almost always 0 or 1 on
 random patterns (a 12-bit compare, say) matched unrelated nets, so the patch
-reused the wrong net. Exact checks of small cones and a combinational
-equivalence proof of the patched netlist were being added when this record
-was written.
+reused the wrong net. Random patterns are not enough even for the cone
+patch: a combinational equivalence proof (the open synthesis suite's
+``cec`` on the patched layout netlist against the 1.1 netlist, registers cut
+by name) found it NOT EQUIVALENT, one valid or chain bit of a home bank at a
+time (``u_home_bank[8].u_bank_state.valid[254]``,
+``u_home_bank[0].u_bank_state.chain[214]`` and others over eight rounds of
+proof and repair), because a pattern that sets one particular bank and index
+is rare. The script's own check had passed each of those patches on 16,384
+fresh patterns, so it must not be taken as a proof.
 
 The layout stage
 ----------------
@@ -88,11 +94,16 @@ The layout stage
 patch, placed the new cells in free sites beside the cells they join (fill
 cells removed for room, 1.0 cells locked), stitched the new flops into the
 shortest scan chains, rerouted the touched nets and repaired timing. On a
-small test change (the ``ID`` version and 12 new registers) it added 188
-cells and removed 84, rerouted 424 nets, none named by the router, left the
-chains at 621 to 626 flops, and ended with its own timing at setup +51.0 ps
-and hold +18.1 ps (the flow's all-modes SDC, which reads lower than sign-off)
-in about a minute.
+small test change (the ``ID`` version, an 8-bit register and a 4-bit
+counter) the patch added 148 cells and 12 scan flops and removed 94, and it
+was proved equal to the target after one round of counterexamples. The
+layout stage displaced no cell, left no route violation, stitched the flops
+so that the chains went from 621 to 622 flops to 621 to 626 (0.8% spread),
+and ended with its own timing at setup +51.0 ps and hold +18.1 ps after 55
+hold buffers (the flow's all-modes SDC, which reads lower than sign-off).
+The final stage then wrote DEF, netlist and GDS, about 11.5 minutes in all.
+Its fault target, which drops one endpoint's rewiring from the patch, failed
+both the pattern check and the proof.
 
 With the 11,147-cell patch it rerouted 23,493 nets in 56 minutes, and setup
 read -4,333.7 ps after routing and -624.9 ps after repair, with 3,249
@@ -108,7 +119,19 @@ every mode (``signoff run --only slack``, 84 of 84 items passed), against
 Left open
 ---------
 
-- A patch that passes its own check and is ECO-sized.
+- A patch that is proved equal to the 1.1 netlist and is ECO-sized. The
+  rewiring has to take the decoders of set and clear index into account,
+  with patterns aimed at them or a proof for each reused net. Most of the
+  cone patch's cells go to three places: the staging register's copies of
+  the valid and chain bits (a 2,304-to-1 read, about 3,100 cells), the set
+  and clear of every valid and chain bit (about 5,400), and the response
+  queue and lookup records (about 900). Writing the 1.1 RTL so that each
+  change enters through one net that synthesis keeps (the per-bank insert
+  grant, the match engine's take of the response in line) would let the
+  patch rewire those nets instead of rebuilding what they feed.
+- The patch's proof on the small test change took 379 s a round with
+  yosys-abc; the equivalence tool ended INCONCLUSIVE on patched netlists at
+  its 900 s budget, which sign-off's own checks may meet as well.
 - The ECO's layout, its frozen figures, ``make paths`` on it and the DRC
   draws over its new cells.
 - The whole runs with ``--record`` for each configuration, the release run
