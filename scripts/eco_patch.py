@@ -1,11 +1,22 @@
 #!/usr/bin/env python3
 """Functional ECO patch: the logic of a new synthesized netlist, built on the
-netlist of a routed layout from the nets that the layout already has."""
+netlist of a routed layout from the nets that the layout already has.
+
+With --reference and --rectify-nets, the patch first rewires the layout at
+named nets: each old net (kept by synthesis of the old RTL) is found in the
+layout by its values and proved equal by SAT, and its loads move to the new
+net's logic. Endpoints still wrong then get the cone of their new function.
+Every layout net that the patch reuses for a net of the new netlist, and
+every endpoint, is proved equal by SAT with the registers cut (yosys-abc);
+a refuted net is not reused again, and an endpoint left unproved is built
+again from its cone. The whole patch is then checked on fresh patterns, and
+the make stage proves it once more with yosys-abc's cec."""
 
 import argparse
 import gzip
 import random
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -833,6 +844,55 @@ def design_graph(design, input_keys, output_keys):
     return graph, outputs
 
 
+def graph_nets(graph, design, index):
+    """Literals of every net of a design, on inputs shared with other designs
+    by the keys of registers, ports and macro pins."""
+    true = Literal(graph, 1)
+    zero = Literal(graph, 0)
+    nets = {}
+    for net, value in design.fixed.items():
+        nets[net] = Literal(graph, int(bool(value)))
+    for net, key, _ in design.sources:
+        nets[net] = Literal(graph, 2 * (index[key] + 1))
+    for key, positive, state_vars, outputs in design.sequential:
+        state = Literal(graph, 2 * (index[key] + 1))
+        first = state if positive else true ^ state
+        variables = {state_vars[0]: first, state_vars[1]: true ^ first}
+        for net, evaluate, names in outputs:
+            nets[net] = evaluate(true, *[variables.get(name, 0) for name in names])
+    for net, evaluate, arguments in design.program:
+        nets[net] = evaluate(true, *[zero if argument is None else nets.get(argument, zero)
+                                     for argument in arguments])
+    return nets
+
+
+def input_keys(*designs):
+    return sorted({key for design in designs for _, key, _ in design.sources}
+                  | {entry[0] for design in designs for entry in design.sequential})
+
+
+def prove_zero(graph, outputs, inputs, folder, conflicts):
+    """Which outputs are 0 on every input, each proved by SAT with the
+    registers cut. An output that the solver does not settle within the
+    conflict limit counts as not proved."""
+    if not outputs:
+        return []
+    miter, result = f'{folder}/pairs.aig', f'{folder}/pairs_proved.aig'
+    write_aiger(graph, outputs, inputs, miter)
+    command = f'&r {miter}; &sat -a -z -v -C {conflicts}; &w {result}'
+    run = subprocess.run(['yosys-abc', '-c', command], capture_output=True, text=True)
+    if run.returncode != 0:
+        raise SystemExit(f'eco_patch: the proof of net pairs failed to run: {run.stdout[-300:]}{run.stderr[-300:]}')
+    calls = dict(re.findall(r'^(Unsat|Sat|Undef)\s+calls\s+(\d+)', run.stdout, re.M))
+    print(f'  SAT proof of {len(outputs)} outputs: {calls.get("Unsat", "?")} proved, {calls.get("Sat", "?")} refuted, '
+          f'{calls.get("Undef", "?")} undecided at {conflicts} conflicts', flush=True)
+    with open(result, 'rb') as handle:
+        header = handle.readline().split()
+        if header[0] != b'aig' or int(header[4]) != len(outputs):
+            raise SystemExit(f'eco_patch: unexpected proof result {result}')
+        return [int(handle.readline()) == 0 for _ in outputs]
+
+
 def write_aiger(graph, outputs, inputs, path):
     def number(value):
         encoded = bytearray()
@@ -957,6 +1017,10 @@ class Builder:
         self.patch = patch
         self.minimum_ones = minimum_ones
         self.memo = {}
+        self.banned = set()
+        self.banned_layout = set()
+        self.reused = []
+        self.forced = set()
         self.cost_of = Counter()
         self.endpoint = None
         self.anchor = None
@@ -1023,9 +1087,26 @@ class Builder:
             candidates = [net for net in self.by_value.get(wanted, ()) if net not in avoid]
             candidates.sort(key=lambda net: (self.cone.get(net, 1000), self.distance(net), len(self.layout.loads[net])))
             for net in candidates:
+                if target_net is not None and target_net in self.banned:
+                    return None, False
+                if self.name(net) in self.banned_layout or wanted in self.banned_values():
+                    continue
                 if target_net is None or self.exactly_equal(target_net, net, complement) is not False:
                     return net, complement
         return None, False
+
+    def banned_values(self):
+        """Values of layout nets that a proof refuted as a reused net: the
+        patterns do not tell apart the nets that share them, so none of
+        them is reused."""
+        if getattr(self, '_banned_values', None) is None:
+            index = self.layout.netlist.net_index
+            self._banned_values = set()
+            for name in self.banned_layout:
+                if name in index:
+                    value = self.layout_values[index[name]]
+                    self._banned_values |= {value, self.mask ^ value}
+        return self._banned_values
 
     def exactly_equal(self, target_net, layout_net, complement):
         key = (target_net, layout_net, complement)
@@ -1046,6 +1127,8 @@ class Builder:
         result = None
         if self.matchable(net):
             found, complement = self.match(value, avoid, net)
+            if found is not None:
+                self.reused.append((net, self.name(found), complement))
             if found is not None and not complement:
                 result = (self.name(found), found)
             elif found is not None:
@@ -1470,6 +1553,20 @@ class Run:
         self.target = self.design(self.target_netlist)
         self.positions = read_positions(args.def_file) if args.def_file else {}
         self.counterexamples = read_counterexamples(args.counterexamples)
+        self.reference = None
+        self.banned_layout = set()
+        self.banned = set()
+        self.reused = []
+        self.forced = set()
+        self.rectify_pairs = []
+        if args.reference:
+            self.reference = self.design(read_verilog(args.reference, self.library))
+            for line in open(args.rectify_nets):
+                words = line.split('#')[0].split()
+                if words:
+                    if len(words) != 2:
+                        raise SystemExit(f'eco_patch: {args.rectify_nets}: want an old and a new net name: {line}')
+                    self.rectify_pairs.append(tuple(words))
 
     def design(self, netlist):
         return Design(netlist, self.library, self.args.ignore_output, self.fixed)
@@ -1483,6 +1580,89 @@ class Run:
                         if key in layout_endpoints and layout_endpoints[key] != target_endpoints[key])
         missing = sorted(key for key in target_endpoints if key not in layout_endpoints)
         return differ, missing
+
+    def directed(self, layout, values, builder, patch, patterns, log):
+        """Rewiring at named nets. Each pair names a net of the reference (the
+        old RTL synthesized with the net kept) and the net of the target that
+        takes its place. Layout nets that carry the old net's function, or its
+        complement, are found by their values and each is proved equal by SAT
+        with the registers cut; their loads then move to the new net's logic,
+        built beside them. Nets that these changes reach are not reused."""
+        mask = patterns.mask
+        reference, target_netlist = self.reference, self.target_netlist
+        reference_values = reference.simulate(patterns)
+        by_value = defaultdict(list)
+        for net, value in enumerate(values):
+            driver = layout.driver[net]
+            if driver is not None and driver[0] == 'cell' and net not in builder.clock_nets:
+                by_value[value].append(net)
+        candidates = []
+        for old, new in self.rectify_pairs:
+            old_net = reference.netlist.net_index.get(old)
+            new_net = target_netlist.net_index.get(new)
+            if old_net is None or new_net is None:
+                raise SystemExit(f'eco_patch: no net {old if old_net is None else new} in the '
+                                 f'{"reference" if old_net is None else "target"}')
+            value = reference_values[old_net]
+            if not builder.informative(value):
+                log.append(f'named net {old} left out: the patterns do not tell it from a constant')
+                continue
+            for complement, wanted in ((False, value), (True, mask ^ value)):
+                candidates += [(old, new, old_net, new_net, net, complement) for net in by_value.get(wanted, ())]
+
+        keys = input_keys(layout, reference)
+        index = {key: position for position, key in enumerate(keys)}
+        graph = Graph(len(keys))
+        layout_literals = graph_nets(graph, layout, index)
+        reference_literals = graph_nets(graph, reference, index)
+        outputs = [graph.literal(reference_literals[old_net] ^ layout_literals[net] ^ complement)
+                   for _, _, old_net, _, net, complement in candidates]
+        proved = prove_zero(graph, outputs, len(keys), self.args.models, self.args.conflicts)
+        found = [candidate for candidate, ok in zip(candidates, proved) if ok]
+
+        # A buffered or inverted copy of a found net follows it
+        found_nets = {net: complement for _, _, _, _, net, complement in found}
+        netlist = layout.netlist
+
+        def copy_of_found(net, complement):
+            driver = layout.driver[net]
+            instance = netlist.instances[driver[1]]
+            kind = re.match(r'(BUF|INV|HB\d)', instance.master)
+            if not kind:
+                return False
+            source = next(net for pin, net in instance.pins.items()
+                          if self.library[instance.master].direction.get(pin) == 'input')
+            inverted = kind.group(1) == 'INV'
+            return source in found_nets and found_nets[source] == complement ^ inverted
+
+        roots = [candidate for candidate in found if not copy_of_found(candidate[4], candidate[5])]
+        users = defaultdict(list)
+        for out, _, arguments in layout.program:
+            for argument in arguments:
+                if argument is not None:
+                    users[argument].append(out)
+        affected = set()
+        stack = [candidate[4] for candidate in roots]
+        while stack:
+            net = stack.pop()
+            if net not in affected:
+                affected.add(net)
+                stack += users.get(net, ())
+        for old, new, _, new_net, net, complement in roots:
+            builder.start_endpoint(f'net {old}', None)
+            source = builder.realize(new_net, affected)
+            if complement:
+                source = builder.new_cell('INVx1_ASAP7_75t_R', {'A': source}, ['Y'])['Y']
+            for load in layout.loads[net]:
+                if load[0] == 'port':
+                    patch.ports.append((load[1], source))
+                else:
+                    patch.pins.append((netlist.instances[load[1]].name, load[2], source))
+            log.append(f'loads of {netlist.net_names[net]} ({"the complement of " if complement else ""}{old}, '
+                       f'{len(layout.loads[net])} loads) moved to {new} ({builder.cost_of[builder.endpoint]} new cells)')
+        missing = sorted({old for old, _ in self.rectify_pairs} - {candidate[0] for candidate in roots})
+        log.append(f'named nets: {len(self.rectify_pairs)}, candidates {len(candidates)}, proved {len(found)}, '
+                   f'rewired {len(roots)}; with no layout net: {", ".join(missing) or "none"}')
 
     def build(self, seeds):
         """The patch on the given patterns: new registers first, then the
@@ -1524,6 +1704,7 @@ class Run:
         new_flop_names = {name for name, _, _, _ in patch.flops}
         costs = Counter()
         first_changed = None
+        builders = []
         for round_index in range(8):
             netlist = apply_patch(layout_netlist, patch, library)
             layout = self.design(netlist)
@@ -1538,10 +1719,11 @@ class Run:
             # one of few free variables must agree on all their values.
             layout_exact = Exact(layout, self.args.exact_limit)
             changed = []
+            cone_round = round_index == (1 if self.rectify_pairs else 0)
             for key in sorted(target_endpoints):
                 if key not in layout_endpoints:
                     continue
-                if layout_endpoints[key] != target_endpoints[key]:
+                if layout_endpoints[key] != target_endpoints[key] or (cone_round and key in self.forced):
                     changed.append(key)
                 elif any(net in target_taint for net in target.endpoint_nets(key)):
                     if not any(net in layout_taint for net in layout.endpoint_nets(key)):
@@ -1555,9 +1737,15 @@ class Run:
                 break
             builder = Builder(layout, values, target, target_values, target_taint, mask, self.positions, patch,
                               self.args.minimum_ones, target_exact, layout_exact)
+            builder.banned = self.banned
+            builder.banned_layout = self.banned_layout
+            builders.append(builder)
 
+            if round_index == 0 and self.rectify_pairs:
+                self.directed(layout, values, builder, patch, patterns, log)
+                continue
             fixes = []
-            if round_index < 6 and self.args.rectify:
+            if round_index < 6 and self.args.rectify and not self.rectify_pairs:
                 fixes = find_rectifications(layout, values, layout_taint, target, target_values, target_taint,
                                             target_endpoints, layout_endpoints, changed, builder, mask)
             if fixes:
@@ -1596,7 +1784,9 @@ class Run:
                 else:
                     patch.pins.append((owner, layout_where[2], source))
             costs.update(builder.cost_of)
-            log.append(f'round {round_index}: {len(changed)} endpoints get the cone of their new function')
+            groups = Counter(re.sub(r'\[\d+\]', '[*]', register_key(key.split(':')[1])) for key in changed)
+            log.append(f'round {round_index}: {len(changed)} endpoints get the cone of their new function: ' +
+                       ', '.join(f'{group} {count}' for group, count in groups.most_common()))
         else:
             raise SystemExit('eco_patch: endpoints still differ after the last round')
 
@@ -1616,7 +1806,37 @@ class Run:
         before = live_cells(self.layout, set())
         patch.removed = [layout_netlist.instances[index].name for index in sorted(before)
                          if layout_netlist.instances[index].name not in alive]
+        removed = set(patch.removed)
+        patch.pins = [pin for pin in patch.pins if pin[0] not in removed]
+        used = {net for _, _, net in patch.pins} | {net for _, net in patch.ports}
+        patch.nets = [net for net in patch.nets if net in used]
+        self.reused = [item for builder in builders for item in builder.reused]
         return patch, first_changed, costs, log
+
+    def prove_reuse(self, patch):
+        """Layout nets that the patch reuses for nets of the target and that
+        SAT does not prove equal to them, with the registers cut."""
+        patched = self.design(apply_patch(self.layout_netlist, patch, self.library))
+        keys = input_keys(patched, self.target)
+        index = {key: position for position, key in enumerate(keys)}
+        graph = Graph(len(keys))
+        patched_literals = graph_nets(graph, patched, index)
+        target_literals = graph_nets(graph, self.target, index)
+        pairs = sorted(set(self.reused))
+        outputs = []
+        for target_net, name, complement in pairs:
+            net = patched.netlist.net_index[name]
+            outputs.append(graph.literal(target_literals[target_net] ^ patched_literals[net] ^ complement))
+        true, zero = Literal(graph, 1), Literal(graph, 0)
+        endpoints = sorted(key for key in self.target.endpoints if key in patched.endpoints)
+        for key in endpoints:
+            outputs.append(graph.literal(
+                self.target.endpoint_value(key, lambda net: target_literals.get(net, zero), true)
+                ^ patched.endpoint_value(key, lambda net: patched_literals.get(net, zero), true)))
+        proved = prove_zero(graph, outputs, len(keys), self.args.models, self.args.conflicts)
+        unproved_pairs = [pair for pair, ok in zip(pairs, proved) if not ok]
+        unproved_endpoints = [key for key, ok in zip(endpoints, proved[len(pairs):]) if not ok]
+        return len(pairs), unproved_pairs, unproved_endpoints
 
 
 def main():
@@ -1644,6 +1864,12 @@ def main():
                         help='nets with at most this many free variables are compared over all their values')
     parser.add_argument('--minimum-ones', type=int, default=32,
                         help='a net is matched by value only if it has this many ones and zeros')
+    parser.add_argument('--reference', help='netlist of the old RTL with the named nets kept')
+    parser.add_argument('--rectify-nets', help='pairs of net names: old in the reference, new in the target')
+    parser.add_argument('--reuse-rounds', type=int, default=6,
+                        help='rounds of building again without the reused nets that the proof refutes')
+    parser.add_argument('--conflicts', type=int, default=100000,
+                        help='conflict limit of the SAT proof of each net pair')
     args = parser.parse_args()
     if args.add_counterexample:
         add_counterexample(args.add_counterexample, args.models, args.counterexamples)
@@ -1667,7 +1893,27 @@ def main():
         attempts = [args.rectify] * (args.refinements + 1) + [False] * (args.refinements + 1 if args.rectify else 0)
         for rectify in attempts:
             run.args.rectify = rectify
-            patch, changed, costs, log = run.build(seeds)
+            last_endpoints = None
+            for proof_round in range(args.reuse_rounds):
+                patch, changed, costs, log = run.build(seeds)
+                count, unproved, endpoints = run.prove_reuse(patch)
+                print(f'reused nets: {count}, not proved equal: {len(unproved)}; endpoints not proved equal: '
+                      f'{len(endpoints)}{" such as " + ", ".join(endpoints[:3]) if endpoints else ""}')
+                for target_net, name, complement in unproved[:10]:
+                    print(f'  not proved: {"the complement of " if complement else ""}layout net {name} for '
+                          f'{run.target_netlist.net_names[target_net]}')
+                if not unproved and (not endpoints or endpoints == last_endpoints):
+                    if endpoints:
+                        print('eco_patch: rebuilding these endpoints left them unproved; the formal check '
+                              'of the whole patch decides')
+                    break
+                last_endpoints = endpoints
+                run.banned |= {target_net for target_net, _, _ in unproved}
+                run.banned_layout |= {name for _, name, _ in unproved}
+                run.forced |= set(endpoints)
+            else:
+                print('eco_patch: nets or endpoints still not proved after the last round; the formal check '
+                      'of the whole patch decides')
             differ, missing = run.compare(patch, [check_seed])
             print(f'build on {len(seeds)} seeds{"" if rectify else " without shared nets"}: {len(changed)} endpoints '
                   f'changed, {len(patch.cells)} cells and {len(patch.flops)} flops added, {len(patch.removed)} '

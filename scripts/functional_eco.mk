@@ -6,12 +6,31 @@ BASE_RESULTS = $(BASE_BUILD)/flow/results/asap7/$(DESIGN)/base
 FNECO = $(BUILD)/fneco
 FNECO_ROUNDS = 5
 
-ECO_PATCH_ARGS = --layout $(BASE_BUILD)/final/$(DESIGN).v --target $(SYNTH_DIR)/$(DESIGN).v --liberty $(SLOW_LIBS) \
+# The old and the new RTL are synthesized once more with the nets named in
+# eco/rectify_nets.txt kept, so that the patch can find them: the old in
+# the base's netlist, the new as the place to rewire to. The new netlist is
+# also what the patch is proved against; the RTL is that of rtl/.
+RECTIFY_NETS = eco/rectify_nets.txt
+FNECO_OLD = $(BUILD)/fneco_old
+FNECO_NEW = $(BUILD)/fneco_new
+
+.PHONY: fneco-synth
+fneco-synth: base-rtl
+	python3 scripts/keep_nets.py $(BASE_RTL) $(FNECO_OLD)/rtl $(RECTIFY_NETS) old
+	python3 scripts/keep_nets.py $(RTL_DIR) $(FNECO_NEW)/rtl $(RECTIFY_NETS) new
+	$(MAKE) --no-print-directory synth BUILD=$(FNECO_OLD) RTL_DIR=$(FNECO_OLD)/rtl
+	$(MAKE) --no-print-directory synth BUILD=$(FNECO_NEW) RTL_DIR=$(FNECO_NEW)/rtl
+
+ECO_PATCH_ARGS = --layout $(BASE_BUILD)/final/$(DESIGN).v --target $(FNECO_NEW)/synth/$(DESIGN).v \
+	--reference $(FNECO_OLD)/synth/$(DESIGN).v --rectify-nets $(RECTIFY_NETS) --liberty $(SLOW_LIBS) \
 	--counterexamples $(FNECO)/counterexamples.txt --models $(FNECO)/models
 
-$(KEYS)/fneco.key: $(SYNTH_DIR)/$(DESIGN).v FORCE
+# The plain synthesis of rtl/ is what sign-off's equiv check compares with.
+$(KEYS)/fneco.key: base $(SYNTH_DIR)/$(DESIGN).v FORCE
+	@$(MAKE) --no-print-directory fneco-synth
 	@scripts/stage_key.sh $@ $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc $(BASE_BUILD)/final/$(DESIGN).v \
-		$(BASE_BUILD)/final/$(DESIGN).def $(BASE_BUILD)/final/scan_chains.def $(SYNTH_DIR)/$(DESIGN).v \
+		$(BASE_BUILD)/final/$(DESIGN).def $(BASE_BUILD)/final/scan_chains.def $(FNECO_NEW)/synth/$(DESIGN).v \
+		$(FNECO_OLD)/synth/$(DESIGN).v $(RECTIFY_NETS) \
 		scripts/eco_patch.py flow/functional_eco.tcl flow/scan_util.tcl -- "$(SLOW_LIBS)"
 
 # The patch is proven with its registers cut before the layout is touched.
@@ -51,3 +70,17 @@ fneco-proof-fault: $(FNECO)/done
 	yosys-abc -c "cec $(FNECO)/fault/target.aig $(FNECO)/fault/patched.aig" > $(FNECO)/fault/proof.log 2>&1 || true
 	grep 'NOT EQUIVALENT' $(FNECO)/fault/proof.log
 	@echo "fneco-proof-fault: the proof failed on the patch without one endpoint's rewiring"
+
+# Sign-off's [frozen] table, from the patch's list of removed cells. The
+# generated file is committed (signoff/ort_frozen.toml) and included by
+# signoff/ort.toml.
+.PHONY: frozen-table frozen-table-fault
+frozen-table: $(FNECO)/done
+	python3 scripts/frozen_table.py $(FNECO)/patch.tcl signoff/ort_frozen.toml
+
+# The generator must fail on a patch whose removed-cell list it cannot read
+frozen-table-fault:
+	mkdir -p $(BUILD)/fault
+	printf 'set ::eco_removed {\n  {u_a} u_b\n}\n' > $(BUILD)/fault/patch.tcl
+	! python3 scripts/frozen_table.py $(BUILD)/fault/patch.tcl $(BUILD)/fault/frozen.toml
+	@echo "frozen-table-fault: the generator refused an unparsed removed-cell list"
