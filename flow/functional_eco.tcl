@@ -200,7 +200,8 @@ puts "Functional ECO patch: [llength $::eco_cells] cells and [llength $::eco_flo
 set places {}
 foreach cell [concat $::eco_cells $::eco_flops] {
   set anchor [lindex $cell end]
-  if {$anchor ne "" && ![catch {find_inst $anchor} anchor_inst]} {
+  # A cell built for a rewired net ("net NAME") has no anchor cell
+  if {$anchor ne "" && ![string match "net *" $anchor] && ![catch {find_inst $anchor} anchor_inst]} {
     dict set places [db_name [lindex $cell 0]] [center $anchor_inst]
   }
 }
@@ -572,6 +573,9 @@ puts "Functional ECO patch routed: [dict size $::rerouted] nets"
 extract patch
 set slack_patch [slack_figures]
 puts "Functional ECO routed patch: $slack_patch"
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $::env(REPORTS_DIR)/functional_eco_patch_setup.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_5_functional_eco_routed.odb
 global_route -start_incremental
 set before_repair {}
 foreach inst [$::block getInsts] {
@@ -579,24 +583,16 @@ foreach inst [$::block getInsts] {
     dict set before_repair [$inst getName] [[$inst getMaster] getName]
   }
 }
+# The repair may size any cell on a failing path, 1.0 cells too, since the
+# patch's new paths run through 1.0 logic that 1.0 never needed to be fast;
+# it moves none; the cells that it adds or sizes are legalized afterwards,
+# each into the free stretch nearest to it.
 set ::touched {}
-set locked {}
-foreach inst [$::block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 if {[worst_slack -max] < 0} {
   repair_timing -setup -verbose
-}
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
 }
 set repaired {}
 foreach inst [$::block getInsts] {
@@ -605,10 +601,22 @@ foreach inst [$::block getInsts] {
     lappend repaired $inst
   }
 }
-if {[llength $repaired] > 0} {
-  incr fills_removed [legalize $repaired]
+# Nets whose wires the repair took away, also where it kept no change
+set unwired 0
+foreach net [$::block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    touch $net
+    incr unwired
+  }
+}
+if {[llength $repaired] > 0 || $unwired > 0} {
+  if {[llength $repaired] > 0} {
+    incr fills_removed [legalize $repaired]
+  }
   route_touched repair
-  puts "Functional ECO repair: [llength $repaired] cells new or resized, [dict size $::rerouted] nets routed in all"
+  puts "Functional ECO repair: [llength $repaired] cells new or resized, $unwired nets without wires,\
+    [dict size $::rerouted] nets routed in all"
 } else {
   global_route -end_incremental
 }

@@ -1002,7 +1002,7 @@ class Builder:
     """New logic for nets of the target, on the nets of the patched layout."""
 
     def __init__(self, layout, layout_values, target, target_values, target_taint, mask, positions, patch,
-                 minimum_ones, target_exact, layout_exact):
+                 minimum_ones, target_exact, layout_exact, depth_slack=2):
         self.target_exact = target_exact
         self.layout_exact = layout_exact
         self.exact_results = {}
@@ -1033,6 +1033,13 @@ class Builder:
             for pin in self.library[instance.master].clock_pins:
                 if pin in instance.pins:
                     self.clock_nets.add(instance.pins[pin])
+        # Logic levels from registers and ports. A layout net much deeper
+        # than the target's net of the same function is not reused: the
+        # target's shallow logic is copied instead, so that a late net of
+        # the layout does not lengthen the new paths.
+        self.layout_depth = logic_depth(layout)
+        self.target_depth = logic_depth(target)
+        self.depth_slack = depth_slack
         self.by_value = defaultdict(list)
         for net, value in enumerate(layout_values):
             loads = layout.loads[net]
@@ -1090,6 +1097,9 @@ class Builder:
                 if target_net is not None and target_net in self.banned:
                     return None, False
                 if self.name(net) in self.banned_layout or wanted in self.banned_values():
+                    continue
+                if target_net is not None and self.layout_depth[net] + complement > \
+                        self.target_depth[target_net] + self.depth_slack:
                     continue
                 if target_net is None or self.exactly_equal(target_net, net, complement) is not False:
                     return net, complement
@@ -1191,6 +1201,15 @@ class Builder:
             if output != pin:
                 self.memo[instance.pins[output]] = (nets[output], None)
         return nets[pin]
+
+
+def logic_depth(design):
+    """Combinational levels of each net from registers, ports and macros,
+    buffers and inverters counted as levels too."""
+    depth = [0] * len(design.netlist.net_names)
+    for out, _, arguments in design.program:
+        depth[out] = 1 + max((depth[argument] for argument in arguments if argument is not None), default=0)
+    return depth
 
 
 def taint(design, sources):
@@ -1736,7 +1755,7 @@ class Run:
             if not changed:
                 break
             builder = Builder(layout, values, target, target_values, target_taint, mask, self.positions, patch,
-                              self.args.minimum_ones, target_exact, layout_exact)
+                              self.args.minimum_ones, target_exact, layout_exact, self.args.depth_slack)
             builder.banned = self.banned
             builder.banned_layout = self.banned_layout
             builders.append(builder)
@@ -1866,6 +1885,9 @@ def main():
                         help='a net is matched by value only if it has this many ones and zeros')
     parser.add_argument('--reference', help='netlist of the old RTL with the named nets kept')
     parser.add_argument('--rectify-nets', help='pairs of net names: old in the reference, new in the target')
+    parser.add_argument('--depth-slack', type=int, default=2,
+                        help='a layout net is reused only if it is at most this many levels deeper than the '
+                             'target net it stands for')
     parser.add_argument('--reuse-rounds', type=int, default=6,
                         help='rounds of building again without the reused nets that the proof refutes')
     parser.add_argument('--conflicts', type=int, default=100000,

@@ -76,11 +76,12 @@ fneco-proof-fault: $(FNECO)/done
 # signoff/ort.toml.
 .PHONY: frozen-table frozen-table-fault
 frozen-table: $(FNECO)/done
-	python3 scripts/frozen_table.py $(FNECO)/patch.tcl signoff/ort_frozen.toml
+	python3 scripts/frozen_table.py $(FNECO)/patch.tcl $(FNECO)/functional_eco.rpt signoff/ort_frozen.toml
 
 # The generator must fail on a patch whose removed-cell list it cannot read
 frozen-table-fault:
 	mkdir -p $(BUILD)/fault
 	printf 'set ::eco_removed {\n  {u_a} u_b\n}\n' > $(BUILD)/fault/patch.tcl
-	! python3 scripts/frozen_table.py $(BUILD)/fault/patch.tcl $(BUILD)/fault/frozen.toml
+	printf 'cells moved: 0\n' > $(BUILD)/fault/functional_eco.rpt
+	! python3 scripts/frozen_table.py $(BUILD)/fault/patch.tcl $(BUILD)/fault/functional_eco.rpt $(BUILD)/fault/frozen.toml
 	@echo "frozen-table-fault: the generator refused an unparsed removed-cell list"
