@@ -331,7 +331,12 @@ proc legalize {insts} {
       utl::error FLW 166 "no free row near [$inst getName]"
     }
     lassign $best cost x y orient
-    $inst setOrient $orient
+    # A cell that already stands mirrored in x keeps that: the row only
+    # fixes the flip in y
+    set current [$inst getOrient]
+    if {!(($orient eq "R0" && $current eq "MY") || ($orient eq "MX" && $current eq "R180"))} {
+      $inst setOrient $orient
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict lappend taken $y [list $x [expr {$x + $width}]]

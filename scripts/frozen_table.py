@@ -6,7 +6,8 @@ patch and its layout report.
 
 The start is release 1.0's final layout. Cells that the patch removes, and
 1.0 cells that the ECO's timing repair resized and had to move, are named
-under except, each list with its reason; fill cells make room for new ones.
+under except with the reason. Fill cells, which make room for the new ones,
+are not counted by the check.
 """
 
 import sys
@@ -51,16 +52,14 @@ with open(output, "w") as out:
     out.write('start = "$build/base/final/ort.def"\n')
     out.write('keep = ["ports", "pins", "pin_order", "outline", "placement"]\n')
     out.write("except = [\n")
-    out.write('    "FILLER_*",\n')
     for name in removed + moved:
         out.write(f'    "{toml_name(name)}",\n')
     out.write("]\n")
     out.write(
-        'reason = "Fill cells make room for the new cells and are placed again around them. '
-        f"{len(removed)} cells are logic of release 1.0 that the ECO removes, because after its rewiring "
+        f'reason = "{len(removed)} cells are logic of release 1.0 that the ECO removes, because after its rewiring '
         "nothing reads them (the functional ECO's patch lists them). "
         f"{len(moved)} cells of release 1.0 were resized by the ECO's timing repair on the new paths and, "
         "no longer fitting their place, moved to the nearest free stretch of a row "
         "(the functional ECO's report lists them).\"\n"
     )
-print(f"frozen_table: {len(removed)} removed cells, {len(moved)} moved cells and the fill cells written to {output}")
+print(f"frozen_table: {len(removed)} removed cells and {len(moved)} moved cells written to {output}")
