@@ -85,3 +85,23 @@ frozen-table-fault:
 	printf 'cells moved: 0\n' > $(BUILD)/fault/functional_eco.rpt
 	! python3 scripts/frozen_table.py $(BUILD)/fault/patch.tcl $(BUILD)/fault/functional_eco.rpt $(BUILD)/fault/frozen.toml
 	@echo "frozen-table-fault: the generator refused an unparsed removed-cell list"
+
+# Where the ECO's cells stand (doc/eco_cells.svg), from the final layout as
+# it stands
+.PHONY: eco-picture
+eco-picture:
+	python3 scripts/eco_picture.py $(BASE_BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def doc/eco_cells.svg \
+		$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Release 1.1's LEF pins against release 1.0's, both hand-offs built first
+# (1.0's as the README says). The fault target changes one pin shape.
+.PHONY: handoff-pins handoff-pins-fault
+handoff-pins:
+	python3 scripts/lef_pins.py $(BASE_BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff/$(DESIGN).lef
+
+handoff-pins-fault:
+	mkdir -p $(BUILD)/fault
+	awk '/^ *RECT/ && !done { sub(/RECT/, "RECT 9 9 9 9 ; #"); done = 1 } { print }' \
+		$(BUILD)/handoff/$(DESIGN).lef > $(BUILD)/fault/altered.lef
+	! python3 scripts/lef_pins.py $(BASE_BUILD)/handoff/$(DESIGN).lef $(BUILD)/fault/altered.lef
+	@echo "handoff-pins-fault: the comparison failed on a changed pin shape"
