@@ -28,22 +28,25 @@ ort-workload,bench_cycles,4327
 ort-workload,bench_flood_end_ns,4224.38
 ort-workload,bench_flood_start_ns,724.375
 ort-workload,bench_insert_rate,0.9979
+ort-workload,bench_insert_wait_max,167
 ort-workload,bench_match_rate,0.9979
 ort-workload,bench_mbist_march_end_ns,13413.1
 ort-workload,bench_mbist_march_start_ns,10209.4
+ort-workload,bench_scan_wait_max,34
 ort-workload,bench_slot_race_inserts,105
-ort-workload,bench_slot_race_lookups,137
+ort-workload,bench_slot_race_lookups,139
 ort-workload,bench_slot_race_offsets,21
-ort-workload,cell_area_um2,8762
+ort-workload,bench_stream_match_rate,0.9286
+ort-workload,cell_area_um2,8902.39
 ort-workload,core_area_um2,33003.2
 ort-workload,die_area_um2,34637
 ort-workload,excepted_endpoints,4172
 ort-workload,exceptions,22
-ort-workload,hold_slack_ns,0.017341
+ort-workload,hold_slack_ns,0.002384
 ort-workload,max_delays_ns,1.25
 ort-workload,period_ns,1.25
-ort-workload,power_mw,63.0678
-ort-workload,setup_slack_ns,0.135514
-ort-workload,synth_cells,50776
-ort-workload,timed_endpoints,79843
-ort-workload,wire_length_um,606196
+ort-workload,power_mw,63.5681
+ort-workload,setup_slack_ns,0.029439
+ort-workload,synth_cells,51651
+ort-workload,timed_endpoints,80151
+ort-workload,wire_length_um,638638
