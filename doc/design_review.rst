@@ -311,8 +311,11 @@ written in the bench, and not every case was traced to a line of it.
      - high
      - A whole run of each configuration with ``--record`` is committed
        before the clean-checkout release run.
-     - Not yet covered. No whole run of release 1.1 has been made, because
-       its layout is not finished (r21).
+     - Partly covered. The main configuration's whole run with ``--record``
+       on the ECO layout (r22) ended SIGNOFF PASS and its figures, the
+       bench's three new ones among them, are committed. The MBIST variant's
+       whole run with ``--record`` was under way when this row was written.
+       The clean-checkout release run has not been made.
    * - E5
      - An ECO's detailed route on a routed block can stop with a pin-access
        error on untouched nets and finish only once their wires are
@@ -323,6 +326,8 @@ written in the bench, and not every case was traced to a line of it.
        The frozen check keeps cells, places, pins, outline and grid, not
        every untouched wire.
      - ``flow/functional_eco.tcl`` destroys and reroutes the nets that the
-       router names and lists them in its report. On a small test patch (r21)
-       the router named none. Not yet run on the release 1.1 patch, and the
-       frozen check has not run (r21).
+       router names and lists them in its report. On the release 1.1 ECO
+       (r22, commit 722d6fe) it routed 5,674 touched nets again, the router
+       named no untouched net and left no violation, and sign-off's
+       ``frozen`` check passed (``--only frozen``). Untouched wires are not
+       compared, as the row says.

@@ -18,11 +18,17 @@ Release 1.1
 -----------
 
 Release 1.1 changes behaviour only. It is built as the release 1.0 layout
-with a functional ECO applied, so the outline, the pins and their order, the
-layers, the macros and the supply grid stay those of 1.0, and the LEF's pins
-will equal 1.0's. Its RTL, testbench and models are done, but its layout is
-not yet finished (record r21), so the views and figures in these notes are
-still those of release 1.0. The chip top will see these changes:
+with a functional ECO applied (record r22), so the outline, the pins and
+their order, the layers, the macros and the supply grid stay those of 1.0:
+the hand-off LEF's 810 pins equal 1.0's in name, order and shape (``make
+handoff-pins``), and sign-off's ``frozen`` check holds ports, pins, pin
+order, outline and placement to the 1.0 layout. Inside, the ECO added 2,332
+cells and 42 scan flops, removed 803 cells and resized 1,178, so the scan
+chains, the timing views and the figures below that come from the layout
+change a little. The clock arrivals, port budgets, view comparisons and
+supply figures below were measured on release 1.0 (runs r14, r16, r17 and
+r20) and not again on 1.1; the scan chains are 1.1's. The chip top will see
+these changes:
 
 - A new insert and the timeout scanner no longer wait without bound while
   responses stream to one home bank. Under an unbroken stream to one bank,
@@ -408,11 +414,12 @@ Test
    * - Item
      - Value
    * - Scan chains
-     - 16, ``scan_in[i]`` to ``scan_out[i]``, 621 or 622 flops each (9,948
-       scan flops), within 0.16% of each other
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, 621 to 627 flops each (9,990
+       scan flops), within 0.97% of each other (release 1.1; 1.0 had 621 or
+       622 flops, 9,948 in all)
    * - Shift
      - 100 MHz on ``clk`` and ``pclk`` in phase, ``test_mode`` and
-       ``scan_en`` high, 622 cycles a load
+       ``scan_en`` high, 627 cycles a load (622 in release 1.0)
    * - Lockup latches
      - 4 DLL latches (``scan_lockup_*``), on chains 8 and 9 where they pass
        between ``clk`` and ``pclk`` flops

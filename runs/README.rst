@@ -245,3 +245,16 @@ standard cells and macros, as the flow's design-area report gives it.
      - not read
      - not read
      - not read
+   * - r22
+     - 2026-12-22 01:14
+     - 722d6fe build, bc813b2 frozen table
+     - release 1.1 by functional ECO: patch rewired at 31 named nets and
+       proved; whole sign-off with ``--record``, PASS (frozen, rtl); own
+       checks, hand-off, DRC draws over the ECO's cells; MBIST variant whole
+       with ``--record`` under way when this row was written
+     - +29.4
+     - 0
+     - +2.4
+     - not read (incremental route)
+     - 0, deck clean
+     - 19,562 (cells 8,902 by sign-off, macros as r20)

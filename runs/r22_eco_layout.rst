@@ -262,7 +262,7 @@ Every target against release 1.0's release run r20:
      - (not in 1.0)
      - 167, 34, 0.9286
    * - Clock latency and skew, clk at SS
-     - (r20 record)
+     - not in r20's record
      - 278.5 ps, 45.2 ps
 
 The project's own checks on the final netlist (``make check-own
@@ -271,3 +271,77 @@ of the cell area, chains 621 to 627 (0.97%), scan shift 16 of 16 chains in
 827 cycles, MBIST 13 of 13 macros, no control output unknown after reset.
 ``make handoff`` passed its five checks, and ``make handoff-pins`` found the
 LEF's 810 pins equal to release 1.0's.
+
+DRC draws over the ECO's cells
+------------------------------
+
+The DRC deck runs on 72 of the die's 360 windows, drawn by a seed, and r18
+drew seeds 2 to 9 on release 1.0. The windows that the ECO's new cells fall
+in can only be known once a draw is made, so every seed of r18 was run again
+on the ECO layout (722d6fe), each with its own output folder and 3 threads,
+beside the whole runs::
+
+   signoff run signoff/ort.toml -D build=build/ort --only drc --seed N -j 3 --out FOLDER
+
+``scripts/drc_windows.py`` places each drawn window in the 24 x 15 grid by
+the extent of its clipped layers (each window's GDS in the run's ``drc``
+folder) and counts the new cells (the final DEF's cells that the base lacks,
+fill and taps aside) by their origin. The 2,332 new cells fall in 109
+windows. Every run below passed with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows holding new cells
+     - New cells in them
+     - Minutes
+   * - default (the whole run)
+     - 29
+     - 823
+     - in the whole run
+   * - seed 2
+     - 37
+     - 1,097
+     - 37
+   * - seed 3
+     - 39
+     - 1,088
+     - 35
+   * - seed 4
+     - 42
+     - 1,144
+     - 39
+   * - seed 6
+     - 40
+     - 1,339
+     - 38
+   * - seed 7
+     - 39
+     - 1,457
+     - 37
+   * - seed 8
+     - 31
+     - 1,288
+     - 35
+
+Together these draws checked 99 of the 109 windows with new cells, holding
+2,165 of the 2,332 new cells. Seeds 5 and 9 were still running when this
+part was written. No draw checked these 10 windows (column, row from the
+south-west, with their new cells): 4,1 (23), 4,6 (2), 7,2 (18), 7,3 (1),
+12,4 (3), 17,2 (2), 20,4 (1), 20,5 (65), 22,4 (34), 23,9 (18): 167 new cells
+that the deck has not checked. The
+router reported no violation there.
+
+Not done in this round
+----------------------
+
+- The MBIST variant's whole run with ``--record`` was under way when this
+  record was written (see the runs table).
+- No clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of release 1.1,
+  and no MBIST variant with the release bars: release 1.1 is not released.
+- The hold margin of the ECO layout is +2.4 ps (one scan path into
+  ``u_insert.cmd_addr_q[6]/SI``), against +17.3 ps for 1.0; a scripted hold
+  ECO on that net was not tried.
+- The integration notes' clock, port-budget, view and supply tables were not
+  measured again on 1.1.
