@@ -311,11 +311,11 @@ written in the bench, and not every case was traced to a line of it.
      - high
      - A whole run of each configuration with ``--record`` is committed
        before the clean-checkout release run.
-     - Partly covered. The main configuration's whole run with ``--record``
-       on the ECO layout (r22) ended SIGNOFF PASS and its figures, the
-       bench's three new ones among them, are committed. The MBIST variant's
-       whole run with ``--record`` was under way when this row was written.
-       The clean-checkout release run has not been made.
+     - Partly covered. The whole runs with ``--record`` of both
+       configurations on the ECO layout (r22) ended SIGNOFF PASS, and their
+       figures, the bench's three new ones among them, are committed in
+       ``runs/signoff.csv``. The clean-checkout release run, which the row
+       is for, has not been made.
    * - E5
      - An ECO's detailed route on a routed block can stop with a pin-access
        error on untouched nets and finish only once their wires are

@@ -251,7 +251,7 @@ standard cells and macros, as the flow's design-area report gives it.
      - release 1.1 by functional ECO: patch rewired at 31 named nets and
        proved; whole sign-off with ``--record``, PASS (frozen, rtl); own
        checks, hand-off, DRC draws over the ECO's cells; MBIST variant whole
-       with ``--record`` under way when this row was written
+       with ``--record``, PASS
      - +29.4
      - 0
      - +2.4

@@ -272,6 +272,19 @@ of the cell area, chains 621 to 627 (0.97%), scan shift 16 of 16 chains in
 ``make handoff`` passed its five checks, and ``make handoff-pins`` found the
 LEF's 810 pins equal to release 1.0's.
 
+The MBIST variant, whole with ``--record``
+------------------------------------------
+
+On the same build, right after the main run::
+
+   signoff run signoff/ort.toml -D build=build/ort -D workload=mbist -D window=mbist_march -j 8 --record --out build/ort/signoff/mbist-record
+
+It started at 02:26 and took 66 min 32 s. SIGNOFF PASS, 29 checks passed,
+the record written and not compared (``ort-mbist`` rows). Static IR drop in
+the March phase, every macro clocked: VDD 1.16% (8.15 mV) and VSS 1.31%
+(9.18 mV) at 83.4 mW, against 1.16% and 1.31% at 83.3 mW in r20; 1.64% at
+1.25 times the power, scaled.
+
 DRC draws over the ECO's cells
 ------------------------------
 
@@ -320,24 +333,26 @@ windows. Every run below passed with no violation.
      - 39
      - 1,457
      - 37
+   * - seed 5
+     - 34
+     - 460
+     - 28
    * - seed 8
      - 31
      - 1,288
      - 35
 
-Together these draws checked 99 of the 109 windows with new cells, holding
-2,165 of the 2,332 new cells. Seeds 5 and 9 were still running when this
-part was written. No draw checked these 10 windows (column, row from the
-south-west, with their new cells): 4,1 (23), 4,6 (2), 7,2 (18), 7,3 (1),
-12,4 (3), 17,2 (2), 20,4 (1), 20,5 (65), 22,4 (34), 23,9 (18): 167 new cells
-that the deck has not checked. The
+Together these draws checked 100 of the 109 windows with new cells, holding
+2,167 of the 2,332 new cells. Seed 9 was still running when this part was
+written. No draw checked these 9 windows (column, row from the south-west,
+with their new cells): 4,1 (23), 7,2 (18), 7,3 (1), 12,4 (3), 17,2 (2),
+20,4 (1), 20,5 (65), 22,4 (34), 23,9 (18): 165 new cells that the deck has
+not checked. The
 router reported no violation there.
 
 Not done in this round
 ----------------------
 
-- The MBIST variant's whole run with ``--record`` was under way when this
-  record was written (see the runs table).
 - No clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of release 1.1,
   and no MBIST variant with the release bars: release 1.1 is not released.
 - The hold margin of the ECO layout is +2.4 ps (one scan path into

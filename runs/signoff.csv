@@ -4,25 +4,28 @@ ort-mbist,bench_cycles,18594
 ort-mbist,bench_flood_end_ns,4224.38
 ort-mbist,bench_flood_start_ns,724.375
 ort-mbist,bench_insert_rate,0.9979
+ort-mbist,bench_insert_wait_max,167
 ort-mbist,bench_match_rate,0.9979
 ort-mbist,bench_mbist_march_end_ns,13413.1
 ort-mbist,bench_mbist_march_start_ns,10209.4
+ort-mbist,bench_scan_wait_max,34
 ort-mbist,bench_slot_race_inserts,105
-ort-mbist,bench_slot_race_lookups,137
+ort-mbist,bench_slot_race_lookups,139
 ort-mbist,bench_slot_race_offsets,21
-ort-mbist,cell_area_um2,8762
+ort-mbist,bench_stream_match_rate,0.9286
+ort-mbist,cell_area_um2,8902.39
 ort-mbist,core_area_um2,33003.2
 ort-mbist,die_area_um2,34637
 ort-mbist,excepted_endpoints,4172
 ort-mbist,exceptions,22
-ort-mbist,hold_slack_ns,0.017341
+ort-mbist,hold_slack_ns,0.002384
 ort-mbist,max_delays_ns,1.25
 ort-mbist,period_ns,1.25
-ort-mbist,power_mw,83.3371
-ort-mbist,setup_slack_ns,0.135514
-ort-mbist,synth_cells,50776
-ort-mbist,timed_endpoints,79843
-ort-mbist,wire_length_um,606196
+ort-mbist,power_mw,83.4469
+ort-mbist,setup_slack_ns,0.029439
+ort-mbist,synth_cells,51651
+ort-mbist,timed_endpoints,80151
+ort-mbist,wire_length_um,638638
 ort-workload,bench_cpl_latency,6
 ort-workload,bench_cycles,4327
 ort-workload,bench_flood_end_ns,4224.38
