@@ -341,10 +341,13 @@ windows. Every run below passed with no violation.
      - 31
      - 1,288
      - 35
+   * - seed 9
+     - 37
+     - 1,041
+     - 27
 
 Together these draws checked 100 of the 109 windows with new cells, holding
-2,167 of the 2,332 new cells. Seed 9 was still running when this part was
-written. No draw checked these 9 windows (column, row from the south-west,
+2,167 of the 2,332 new cells; seed 9 added no window to them. No draw checked these 9 windows (column, row from the south-west,
 with their new cells): 4,1 (23), 7,2 (18), 7,3 (1), 12,4 (3), 17,2 (2),
 20,4 (1), 20,5 (65), 22,4 (34), 23,9 (18): 165 new cells that the deck has
 not checked. The
