@@ -363,3 +363,15 @@ Not done in this round
   ECO on that net was not tried.
 - The integration notes' clock, port-budget, view and supply tables were not
   measured again on 1.1.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+A clean clone of commit 753b27f ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` from 03:39. Its flow (the base, both keep
+syntheses, the patch and its proof, the layout stage and the final stage)
+took 22.5 minutes and gave a final DEF, netlist and scan chains byte for
+byte those of the build that the runs above judged (DEF sha256
+a336cfabacda9f49...). Its sign-off part was still running when this was
+written; it is not a release run of record until its outcome is written
+here.
