@@ -372,6 +372,12 @@ SIGNOFF_ARGS=--release`` from 03:39. Its flow (the base, both keep
 syntheses, the patch and its proof, the layout stage and the final stage)
 took 22.5 minutes and gave a final DEF, netlist and scan chains byte for
 byte those of the build that the runs above judged (DEF sha256
-a336cfabacda9f49...). Its sign-off part was still running when this was
-written; it is not a release run of record until its outcome is written
-here.
+a336cfabacda9f49...). Its whole sign-off run with the release bars
+(``signoff run signoff/ort.toml -D build=build/ort -j 8 --release``, from
+the ``signoff`` target) then ended SIGNOFF PASS at 05:04, 30 checks passed:
+the record check compared all 29 figures with ``runs/signoff.csv`` and
+passed, setup +29.4 ps and hold +2.4 ps as above, ``frozen`` and ``rtl``
+passed. The rest of that target (the MBIST variant's power and IR, and the
+project's own checks) was still running when this was written, and the MBIST
+variant has not been run whole with the release bars, so release 1.1's
+release is not complete.
