@@ -377,7 +377,8 @@ a336cfabacda9f49...). Its whole sign-off run with the release bars
 the ``signoff`` target) then ended SIGNOFF PASS at 05:04, 30 checks passed:
 the record check compared all 29 figures with ``runs/signoff.csv`` and
 passed, setup +29.4 ps and hold +2.4 ps as above, ``frozen`` and ``rtl``
-passed. The rest of that target (the MBIST variant's power and IR, and the
-project's own checks) was still running when this was written, and the MBIST
-variant has not been run whole with the release bars, so release 1.1's
-release is not complete.
+passed. The rest of the target then passed too: the MBIST variant's
+``power`` and ``ir`` (``--only``), and the project's own checks of the final
+netlist. The whole target exited 0 after 100 min 55 s. The MBIST variant has
+not been run whole with the release bars on that build (about 66 minutes,
+which the session had no longer), so release 1.1's release is not complete.
