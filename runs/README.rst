@@ -258,3 +258,15 @@ standard cells and macros, as the flow's design-area report gives it.
      - not read (incremental route)
      - 0, deck clean
      - 19,562 (cells 8,902 by sign-off, macros as r20)
+   * - r23
+     - 2026-12-22 03:39
+     - 753b27f, clean clone
+     - release 1.1: ``make signoff`` with the release bars, PASS (frozen,
+       rtl, record compared); MBIST variant whole with the release bars,
+       PASS (record compared); own checks; hand-off and 1.0's pins
+     - +29.4
+     - 0
+     - +2.4
+     - not read (incremental route)
+     - 0, deck clean
+     - 19,562 (as r22)

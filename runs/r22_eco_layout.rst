@@ -382,3 +382,7 @@ passed. The rest of the target then passed too: the MBIST variant's
 netlist. The whole target exited 0 after 100 min 55 s. The MBIST variant has
 not been run whole with the release bars on that build (about 66 minutes,
 which the session had no longer), so release 1.1's release is not complete.
+
+That clean-checkout build became release 1.1's release run: its MBIST
+variant was run whole with the release bars on it later and passed, and the
+whole release is recorded in r23.
