@@ -311,11 +311,14 @@ written in the bench, and not every case was traced to a line of it.
      - high
      - A whole run of each configuration with ``--record`` is committed
        before the clean-checkout release run.
-     - Partly covered. The whole runs with ``--record`` of both
-       configurations on the ECO layout (r22) ended SIGNOFF PASS, and their
-       figures, the bench's three new ones among them, are committed in
-       ``runs/signoff.csv``. The clean-checkout release run, which the row
-       is for, has not been made.
+     - Covered. The whole runs with ``--record`` of both configurations on
+       the ECO layout (r22) ended SIGNOFF PASS, and their figures, the
+       bench's three new ones among them, were committed in
+       ``runs/signoff.csv``, the MBIST variant's in the release commit
+       753b27f itself. On a clean
+       checkout of that commit, the main run and the MBIST variant's whole
+       run with the release bars then both ended SIGNOFF PASS with the record
+       check comparing all 29 figures (r23).
    * - E5
      - An ECO's detailed route on a routed block can stop with a pin-access
        error on untouched nets and finish only once their wires are

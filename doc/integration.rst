@@ -25,10 +25,15 @@ handoff-pins``), and sign-off's ``frozen`` check holds ports, pins, pin
 order, outline and placement to the 1.0 layout. Inside, the ECO added 2,332
 cells and 42 scan flops, removed 803 cells and resized 1,178, so the scan
 chains, the timing views and the figures below that come from the layout
-change a little. The clock arrivals, port budgets, view comparisons and
-supply figures below were measured on release 1.0 (runs r14, r16, r17 and
-r20) and not again on 1.1; the scan chains are 1.1's. The chip top will see
-these changes:
+change a little. The clock arrivals, the reference registers of the port
+budgets, the view comparisons and the supply figures below were measured
+again on release 1.1's layout (run r23); the port budgets themselves are
+1.0's. The ECO did not rebuild the clock tree: registers that its timing
+repair resized and moved (``u_req_in.main_data[39]`` by 121 um, say) now
+hang on longer clock wires, so ``clk``'s latest register arrives 314 ps
+after the edge at the slow corner, 16 ps later than in 1.0, and its skew
+grew from 33.5 to 48.6 ps. Sign-off timed every path with these arrivals.
+The chip top will see these changes:
 
 - A new insert and the timeout scanner no longer wait without bound while
   responses stream to one home bank. Under an unbroken stream to one bank,
@@ -134,9 +139,9 @@ Clocks
 ``clk`` (800 MHz), ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous
 to each other in every mode but scan shift, where the tester drives ``clk``
 and ``pclk`` in phase at 100 MHz. Each has its own clock tree inside the
-block. The figures below were measured on the final layout by ``make
-clock-report`` (run r14), in the functional mode, from the clock pin to the
-registers' clock pins.
+block. The figures below were measured on release 1.1's final layout by
+``make clock-report`` (run r23; release 1.0's are in run r14), in the
+functional mode, from the clock pin to the registers' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -150,18 +155,18 @@ registers' clock pins.
      - Skew, ps
    * - ``clk``
      - slow
-     - 9,879
-     - 265.0
-     - 278.3
-     - 298.5
-     - 33.5
+     - 9,921
+     - 265.8
+     - 279.2
+     - 314.4
+     - 48.6
    * - ``clk``
      - fast
-     - 9,879
-     - 141.8
-     - 150.0
-     - 156.4
-     - 14.7
+     - 9,921
+     - 142.3
+     - 150.5
+     - 165.3
+     - 23.0
    * - ``pclk``
      - slow
      - 73
@@ -180,7 +185,7 @@ registers' clock pins.
      - slow
      - 65
      - 114.3
-     - 114.9
+     - 115.0
      - 116.1
      - 1.8
    * - ``tck``
@@ -191,15 +196,16 @@ registers' clock pins.
      - 61.8
      - 3.1
 
-The SRAM clock pins are clocked 23.8 to 51.7 ps ahead of the registers' mean
+The SRAM clock pins are clocked 24.4 to 52.2 ps ahead of the registers' mean
 at the slow corner, so that their 55 ps input hold is met mostly by skew. The
-registers behind each port group arrive within 15.7 ps of their clock's mean
-(``req_*``, slow corner).
+registers behind each port group arrive within 13.0 ps of their clock's mean
+at the slow corner, but for ``req_*`` at 31.3 ps, where the ECO moved
+``u_req_in.main_data[39]`` (15.7 ps in 1.0).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top therefore balances its tree to the ``clk`` pin so that the
 registers that face the block are clocked the block's insertion delay later
-than the pin, 278 ps at the slow corner and 150 ps at the fast corner. The
+than the pin, 279 ps at the slow corner and 150 ps at the fast corner. The
 timing views carry this latency in their arcs, so a top that is timed with
 the views and a propagated clock sees it without further settings. Each
 clock's budgets refer to one register near the mean, which the clock reaches
@@ -215,29 +221,29 @@ at these times after its edge at the input of the port's driver:
      - Late, ps
    * - ``clk``
      - slow
-     - ``u_dac.lru[165]``
-     - 251.6
-     - 295.6
+     - ``u_dac.queue_data0[23]``
+     - 258.2
+     - 303.3
    * - ``clk``
      - fast
-     - ``u_dac.out_data[54]``
-     - 140.6
-     - 164.5
+     - ``u_dac.queue_data0[23]``
+     - 142.1
+     - 166.3
    * - ``pclk``
      - slow
      - ``u_apb.address_q[0]``
-     - 73.9
-     - 89.1
+     - 74.0
+     - 89.2
    * - ``pclk``
      - fast
      - ``u_apb.address_q[0]``
      - 38.9
-     - 46.3
+     - 46.4
    * - ``tck``
      - slow
      - ``u_tap.idcode_shift[18]``
      - 106.2
-     - 124.2
+     - 124.3
    * - ``tck``
      - fast
      - ``u_tap.idcode_shift[18]``
@@ -368,8 +374,8 @@ checkerboard, and each feeds the M9 straps under its 16 um pad.
        (175, 125)
 
 Power and drop were measured by the sign-off command's ``power`` and ``ir``
-checks on the final layout (run r16, and the same in release 1.0's run
-r20), at the typical corner and 0.7 V, with
+checks on release 1.1's final layout in its release run (r23; release 1.0's
+figures are in runs r16 and r20), at the typical corner and 0.7 V, with
 activity from a window of each bench run: the steady state of the request and
 response flood with the scanner running (3.5 us), and the March phase of
 MBIST with all thirteen macros clocked on every cycle (3.2 us). The macros'
@@ -385,13 +391,13 @@ power is the specification's estimate.
      - ``VSS`` drop
      - Worst rail at 1.25 times the power
    * - Flood
-     - 63.1 mW
-     - 90 mA
-     - 0.81%
+     - 63.6 mW
+     - 91 mA
+     - 0.82%
      - 0.88%
-     - 1.10% (113 mA)
+     - 1.10% (114 mA)
    * - MBIST March phase
-     - 83.3 mW
+     - 83.4 mW
      - 119 mA
      - 1.16%
      - 1.31%
@@ -459,22 +465,23 @@ Checks of the hand-off
 ``make handoff`` runs these checks after it has written the views, and
 ``make handoff-check-fault`` shows each failing on a planted fault.
 
-For the timing views, each corner's Liberty and the LEF are read into a top
-of one ``ort``, with the block's clocks, drivers, loads and port budgets, and
-the outside registers on virtual clocks at the reference arrivals above.
-Every port's setup and hold slack is compared with the flat block's at the
-same corner (final database, its extracted parasitics, ``func.sdc``). Where
-the two differ by more than a picosecond, the block takes credit for the
-clock path that a port's register shares with the reference register of its
-budget. The top cannot take it, because its own registers share with the
-block only the clock ahead of the ``clk`` pin, so the views are more
-pessimistic than the block, by up to 28.3 ps (``rty_*`` hold, slow corner),
-and never more than 0.7 ps more optimistic. Without that credit, every port
-slack of the views lies within 5 ps of the block's, which the check
+For the timing views, each corner's Liberty and the LEF are read into a top of
+one ``ort``, with the block's clocks, drivers, loads and port budgets, and the
+outside registers on virtual clocks at the reference arrivals above. Every
+port's setup and hold slack is compared with the flat block's at the same
+corner (final database, its extracted parasitics, ``func.sdc``). Where the two
+differ by more than a picosecond, the block takes credit for the clock path
+that a port's register shares with the reference register of its budget. The
+top cannot take it, because its own registers share with the block only the
+clock ahead of the ``clk`` pin, so the views are more pessimistic than the
+block, by up to 18.2 ps (``rty_*`` hold, slow corner, release 1.1; 28.3 ps in
+1.0), and never more than 0.7 ps more optimistic. Without that credit, every
+port slack of the views lies within 5 ps of the block's, which the check
 requires.
 
-The comparison of a clean ``make handoff`` (run r17; release 1.0's hand-off in
-run r20 gave the same figures), in ps. The credit is
+The comparison of release 1.1's ``make handoff`` on the clean checkout of
+its release run (run r23; release 1.0's figures are in runs r17 and r20), in
+ps. The credit is
 the clock reconvergence pessimism that the block removes on the group's
 worst path.
 
@@ -491,112 +498,112 @@ worst path.
      - Credit
    * - ``req``
      - slow
-     - 150.1
-     - 161.8
-     - 10.4
-     - 44.4
-     - 44.5
+     - 152.9
+     - 161.6
+     - 7.3
+     - 46.9
+     - 46.7
      - 0.0
    * - ``rty``
      - slow
-     - 206.4
-     - 207.2
+     - 197.0
+     - 197.6
      - 0.0
-     - 100.5
-     - 128.8
-     - 28.7
+     - 93.0
+     - 111.2
+     - 18.5
    * - ``rsp``
      - slow
-     - 149.4
-     - 160.8
-     - 10.4
-     - 60.6
-     - 61.3
+     - 155.2
+     - 155.6
+     - 0.0
+     - 66.7
+     - 67.4
      - 0.0
    * - ``cpl``
      - slow
-     - 201.0
-     - 200.4
+     - 192.6
+     - 192.0
      - 0.0
-     - 67.3
-     - 68.1
+     - 73.1
+     - 73.9
      - 0.0
    * - ``chk``
      - slow
-     - 195.3
-     - 194.6
+     - 188.0
+     - 187.3
      - 0.0
-     - 56.4
-     - 56.6
+     - 62.8
+     - 62.9
      - 0.0
    * - ``apb``
      - slow
-     - 4510.3
-     - 4509.7
+     - 4510.5
+     - 4509.9
      - 0.0
-     - 51.7
-     - 52.2
+     - 51.2
+     - 51.6
      - 0.0
    * - TAP
      - slow
-     - 9703.1
-     - 9711.5
+     - 9701.4
+     - 9709.8
      - 7.2
      - 60.5
-     - 61.2
+     - 61.3
      - 0.0
    * - ``req``
      - fast
-     - 394.7
-     - 396.8
+     - 363.5
+     - 365.6
      - 0.0
-     - 31.3
-     - 31.3
+     - 32.5
+     - 32.5
      - 0.0
    * - ``rty``
      - fast
-     - 375.3
-     - 380.7
-     - 5.2
-     - 40.6
-     - 49.8
-     - 9.6
+     - 375.8
+     - 381.2
+     - 5.1
+     - 38.9
+     - 48.2
+     - 9.7
    * - ``rsp``
      - fast
-     - 283.0
-     - 282.6
+     - 281.6
+     - 281.6
      - 0.0
-     - 21.2
-     - 21.5
+     - 22.4
+     - 22.8
      - 0.0
    * - ``cpl``
      - fast
-     - 377.3
-     - 376.9
+     - 375.5
+     - 375.0
      - 0.0
-     - 27.4
-     - 28.0
+     - 28.6
+     - 29.1
      - 0.0
    * - ``chk``
      - fast
-     - 444.8
-     - 444.4
+     - 443.1
+     - 442.7
      - 0.0
-     - 20.6
-     - 21.3
+     - 22.0
+     - 22.7
      - 0.0
    * - ``apb``
      - fast
-     - 4741.5
-     - 4740.9
+     - 4741.6
+     - 4741.0
      - 0.0
      - 19.3
      - 19.7
      - 0.0
    * - TAP
      - fast
-     - 9845.5
-     - 9850.6
+     - 9844.7
+     - 9849.8
      - 3.8
      - 22.6
      - 23.1
