@@ -270,3 +270,15 @@ standard cells and macros, as the flow's design-area report gives it.
      - not read (incremental route)
      - 0, deck clean
      - 19,562 (as r22)
+   * - r24
+     - 2026-12-22 14:15
+     - 86722aa rebuild (final DEF as r23)
+     - DRC draws with seeds 10 to 12, 14 and 17 to 22 on the ECO layout, all
+       PASS; with r22's draws, 107 of the 109 windows with the ECO's new
+       cells checked
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0, deck clean
+     - as r22
