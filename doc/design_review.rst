@@ -6,7 +6,9 @@ by working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review. S1 to S6 come from a second review of
 the changed plan. C1 and C2 were found after sign-off, by reading the RTL
 against the specification and the pipeline model. E1 to E5 come from a review
-of the plan for release 1.1 (bounded waits, built as a functional ECO). The architecture was then changed as each row states, and
+of the plan for release 1.1 (bounded waits, built as a functional ECO). F1
+was found after release 1.1, in a case worked through at the ports. The
+architecture was then changed as each row states, and
 each row names the section of the architecture where the rule now stands.
 
 The last column names the bench run (``+test=NAME``), the Murphi model (run by
@@ -334,3 +336,25 @@ written in the bench, and not every case was traced to a line of it.
        named no untouched net and left no violation, and sign-off's
        ``frozen`` check passed (``--only frozen``). Untouched wires are not
        compared, as the row says.
+   * - F1
+     - Request A completes with ``retries`` 0, ``cpl_ready`` falls, six
+       responses to other operations and then a duplicate of A's response
+       are accepted, and request B reuses A's key two cycles later. The
+       insert's lock check covers only the response next in line, so B is
+       written while the duplicate still waits in the response queue, and
+       the duplicate retires B with its own result. The same happens when B
+       ages, since the aged insert held back the response in line even when
+       that response came first.
+     - high
+     - Each request counts the responses in the response input when it is
+       staged and waits, while that count is not 0, for every queued
+       response with its home index. The aged insert waits for those earlier
+       responses too, and holds back only later ones (*Locks*, *Bounded
+       waits*).
+     - ``hazards`` ends with the ordering cases, 54 of them (42 of 54 fail
+       on the RTL before the change, all pass after it). ``model/pipeline.m``
+       marks whether the response in line came first and checks that no
+       request starts on its home index before it issues, with a planted
+       fault that restores the old aged rule
+       (``fault-aged-passes-earlier``).
+

@@ -281,7 +281,7 @@ Every beat on ``chk_req`` gets exactly one reply on ``chk_rsp``, in order.
      - The stored result for ``DONE``, else zero
    * - 95:76
      - ``psn``
-     - Bits 19:0 of the check's ``psn``, or of the record's ``psn_check``
+     - Bits 19:0 of the check's ``psn``, or of ``psn_check`` for any other beat
 
 .. list-table::
    :header-rows: 1
@@ -397,10 +397,14 @@ response after a timed-out retire, a duplicate response, and a response that
 overtakes its own request.
 
 A request is visible to responses from the cycle its entry is written, and a
-response that arrives earlier is unmatched. A request that finds the insert
-path empty, whose home no match operation holds and whose bank the match
-engine does not use meanwhile, is written at most 8 cycles after ``req_ready``
-accepted it. Each request with a busy home ahead of it in the window adds up to
+response that arrives earlier is unmatched. A response never retires a request
+accepted in the same cycle or later, and whether it finds a request accepted
+before it but not yet written is free. A request is therefore not written
+while a response accepted no later than it, with the same home index, still
+waits in the response input. A request that finds the insert path empty,
+whose home no match operation or earlier response holds and whose bank the
+match engine does not use meanwhile, is written at most 8 cycles after
+``req_ready`` accepted it. Each request with a busy home ahead of it in the window adds up to
 5 cycles, and a window blocked by a full overflow table adds the time until an
 overflow entry is freed.
 
@@ -412,13 +416,19 @@ engine is aged and then goes ahead of the match engine's home reads. Under an
 unbroken stream of responses to its home bank, one a cycle, with ``cpl_ready``
 and ``rty_ready`` high, the request at position k of that bank's queue is
 written at most 40k + 8 cycles after the queue's first request was offered.
-While an aged request waits for the match operations in flight on its home
-index to finish, responses with that home index are held at the issue stage,
+An aged request waits for the responses accepted before it with its home
+index and for the match operations in flight on that index, and meanwhile
+responses with that home index accepted after it are held at the issue stage,
 so ``rsp_ready`` can fall for a few cycles even though the completion port is
-ready. The stream itself keeps at least 0.889 matches per cycle. Waits for
-``cpl_ready``, ``rty_ready`` and a full overflow table are outside the bound
-and add to it. The requester must not release a request onto the network
-before its entry is written.
+ready. Timeout actions go ahead of responses and every hop costs a bank cycle,
+so while many entries of a long chain are due, ``rsp_ready`` can stay low for
+thousands of cycles with ``cpl_ready`` high. The stream itself keeps at least
+0.889 matches per cycle. Waits for ``cpl_ready``, ``rty_ready`` and a full
+overflow table are outside the bound and add to it.
+
+The requester must not release a request onto the network before its entry
+is written. No port shows that cycle, and a response that overtakes the write
+is unmatched, so the operation completes through its retry.
 
 Responses are retired in the order they were accepted, and each completion
 leaves in that order. A completion for a timeout may come between them.
@@ -440,7 +450,9 @@ about 11,300 cycles against a bound of 659,200.
 
 The scanner sweeps the table, home entries then overflow entries. It passes a
 free entry in one cycle, without a bank access, and reads a valid entry at most
-once every ``SCAN_PACE`` cycles, in a cycle its bank is idle. A valid entry
+once every ``SCAN_PACE`` cycles, in a cycle its bank is idle. ``SCAN_PACE``
+spaces the scanner's reads only, and retry beats can leave the port closer
+together. A valid entry
 costs at least 3 cycles, since one read is in flight at a time, and a due entry
 waits until the match engine takes its action. A read of a home entry that
 has waited ``AGE_LIMIT`` cycles for its bank is aged and goes ahead of the
@@ -460,7 +472,7 @@ response, so a response flood cannot starve it. It then does one of three things
   queue. It does wait while the match engine has not yet taken the previous
   due entry, which can last while a full completion queue holds the match
   engine.
-- If ``retries == MAX_RETRY``, it retires the entry with a completion of
+- If ``retries >= MAX_RETRY``, it retires the entry with a completion of
   status 15 and zero result.
 
 A retry does not change what a response does: the first response for the key
@@ -479,9 +491,10 @@ Ordering on one entry
   entry gone (the response is unmatched, the timeout action is dropped).
 - A timeout action found stale, because its entry was retired, retried or
   reused by a new request since the scanner read it, is dropped.
-- A request and a response with the same key never meet on one entry: the
-  entry is written before the response can see it, or the response is
-  unmatched.
+- A request and a response with the same key never meet on one entry when
+  the request was accepted in the same cycle as the response or later. A
+  request accepted earlier may or may not be found, as *Matching a response*
+  says.
 - Two requests with the same home are stored in acceptance order when they
   are both accepted while the home is busy. Which of two requests in the
   window is stored first is otherwise free, and which entry a response finds
@@ -526,7 +539,12 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. RW registers reset to the
-value given. Counters are 32 bits, wrap, and are cleared by any write.
+value given. Bits outside a register's fields are ignored on write and read 0,
+and a field written as 0 is stored as 1 where the table says so. Counters are
+32 bits, wrap, and are cleared by any write. ``INSERTS``, ``COMPLETIONS`` and
+``RETRIES`` count transfers at their ports. The other counters count when the
+block decides the event, which can be before its beat leaves the port, and a
+check reply that MBIST then drops is counted.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +588,8 @@ value given. Counters are 32 bits, wrap, and are cleared by any write.
      - ``DAC_EPOCH``
      - RW
      - 1000
-     - Bits 15:0: ticks per cache epoch, 1 to 65535. A write of 0 is stored as 1.
+     - Bits 15:0: ticks per cache epoch, 1 to 65535. A write of 0 is stored as
+       1. A new value applies from the next tick, to the epoch in progress too.
    * - 0x020
      - ``INSERTS``
      - counter
@@ -640,7 +659,10 @@ that is H0 to H8 as 0 to 8, O0 and O1 as 9 and 10, D0 and D1 as 11 and 12.
 TAP
 ---
 
-The instruction register is 4 bits and loads IDCODE in Test-Logic-Reset.
+The instruction register is 4 bits and loads IDCODE in Test-Logic-Reset. The
+TAP has no boundary-scan register, so ``EXTEST``, ``SAMPLE`` and ``PRELOAD``
+select ``BYPASS`` like every other unlisted code, and the chip top provides
+boundary scan.
 
 .. list-table::
    :header-rows: 1
@@ -671,12 +693,16 @@ MBIST
 
 MBIST runs March C- (10 operations a word, 2,560 cycles a macro) on every macro
 at once, with a solid background: up w0; up r0 w1; up r1 w0; down r0 w1;
-down r1 w0; down r0. When it starts, ``req_ready``, ``rsp_ready`` and
-``chk_req_ready`` fall and stay low until it is done, and the table and the
-cache are emptied as by a core reset. Outstanding entries are lost without a
-completion, and pending reservations are lost, so MBIST is run with the block
-idle. Beats already in the completion and retry queues are kept and leave as
-usual. Check replies not yet taken are dropped, because the cache is emptied. Registers and counters keep their values. The done and fail bits stay
+down r1 w0; down r0. ``req_ready``, ``rsp_ready`` and ``chk_req_ready`` fall
+within one ``tck`` period and 8 ``clk`` cycles after the TAP enters Update-DR,
+and stay low until MBIST is done. The table and the cache are emptied as by a
+core reset, and the cache's epoch count restarts. Outstanding entries are lost
+without a completion, and pending reservations are lost, so MBIST is run with
+the block idle. Requests, responses and checks accepted before the start that
+have not reached the completion, retry or reply queues are dropped, with no
+completion, retry or reply. Beats already in the completion and retry queues
+are kept and leave as usual. Check replies not yet taken are dropped, because
+the cache is emptied. Registers and counters keep their values. The done and fail bits stay
 until the next start or a core reset. A start while MBIST runs is ignored.
 
 Resets of one domain
@@ -690,17 +716,19 @@ Resets of one domain
    * - ``rst_n``
      - Empties the table and the cache, the windows, pipelines and output
        queues, sets every core register to its reset value, and clears the
-       MBIST status. ``req_ready``, ``rsp_ready``, ``chk_req_ready``,
+       MBIST status, and stops a running MBIST. ``req_ready``, ``rsp_ready``, ``chk_req_ready``,
        ``cpl_valid``, ``rty_valid`` and ``chk_rsp_valid`` are low while the
        core is in reset. An APB access during a core reset, or in flight when
        it starts, completes with ``apb_pslverr`` and reads zero. A write in
        flight then may or may not land, and the reset returns its register to
        the reset value either way.
    * - ``presetn``
-     - Returns the APB slave to idle. ``apb_pready`` is low while it is in
-       reset. An access in flight towards the core is finished there before a
-       new one starts, and its answer is discarded. The core and its registers
-       are not affected.
+     - Returns the APB slave to idle. ``apb_pready`` stays low until the
+       slave leaves reset. An access in flight
+       towards the core is finished there before a new one starts, and its
+       answer is discarded. A write cut by ``presetn`` may or may not land.
+       An access may start in the first ``pclk`` cycle after ``presetn``
+       rises. The core and its registers are not affected otherwise.
    * - ``trst_n``
      - Resets the TAP to Test-Logic-Reset with IDCODE selected. A running
        MBIST goes on, and its status stays readable.

@@ -239,8 +239,8 @@ Urgency protects only an access that has started. A new insert is chosen only
 when its home bank is expected free of the match engine, and its lock check
 also refuses the home of the response and the action next in line, so a
 stream of responses to one home bank could hold it off for as long as the
-stream lasts, and the scanner's read of a home entry with it. Release 1.1
-bounds both waits with an age count, described next.
+stream lasts, and the scanner's read of a home entry with it. An age count
+bounds both waits, as described next.
 
 Bounded waits
 ~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ entry, counts the cycles that it waits for the match engine. A request counts
 a cycle when it is waiting, no older window request has its home, and its
 bank is the match engine's predicted bank or its home index is locked by a
 match operation in flight or is the home of the response or action next in
-line. The scanner counts every cycle in which its home read is not granted.
+line or of an earlier queued response (see *Locks*). The scanner counts every cycle in which its home read is not granted.
 Counts start at 0, saturate at ``AGE_LIMIT`` (a parameter of ``ort``, 16), are
 reset by ``rst_n`` and held at 0 while MBIST owns the banks. A busy-home
 request keeps its count at 0 while the overflow table is full. Overflow reads
@@ -263,9 +263,12 @@ At ``AGE_LIMIT`` an access is aged:
   whatever the prediction says, and every access it makes is urgent, so the
   match engine issues no home read to its bank in those cycles.
 - From aging to its last write, the match engine's issue stage holds back a
-  response or timeout action whose home index is the aged insert's, and the
-  aged insert checks only the locks of match operations already in flight.
-  Neither can then wait for the other (design review E1). An aged busy-home
+  timeout action whose home index is the aged insert's, and a response with
+  that home index once every response accepted before the request has left
+  the response input. The aged insert checks the locks of match operations
+  already in flight and the homes of those earlier responses only. Neither
+  can then wait for the other (design review E1), and no response sees a
+  request accepted in its own cycle or later. An aged busy-home
   insert that finds the overflow table full drops its age and its hold, so it
   never holds back the responses that would free a slot.
 - An aged scanner read is urgent. It goes ahead of the match engine's home
@@ -277,7 +280,7 @@ At ``AGE_LIMIT`` an access is aged:
   cycle, the one that did not go last goes first, so the two take turns.
 
 No access ever ignores a lock. The counters are ordinary registers and scan
-flops. Release 1.1 also moves the ``ID`` register's version from 1 to 2.
+flops. The ``ID`` register's version is 2.
 
 The bounds follow from the pipeline. Take an unbroken stream of responses to
 bank B, one a cycle, with ``cpl_ready`` and ``rty_ready`` high. A request that
@@ -316,8 +319,11 @@ overflow table, the action slot and ``SCAN_PACE`` are outside these bounds.
 
 A stream to one home index is already limited by the index's lock, since a
 response waits for the previous one's write-back, to about one match in four
-cycles. An aged insert to that index holds the stream back while the
-operations in flight finish and it writes, a few cycles in each period.
+cycles. An aged insert to that index first lets the responses accepted before
+it go (at most five, about four cycles each), then holds the later ones back
+while the operations in flight finish and it writes. The bounds in the table
+assume that the stream's responses have other home indices than the waiting
+requests, as in bench run ``hazards``.
 
 With keys spread evenly, no request waits 16 cycles for the match engine, so
 nothing ages and the insert rate, match rate and completion latency are those
@@ -364,6 +370,13 @@ operation in flight that may still change that home's chain.
   first bank access. If the index is locked, the window issues another
   request. An insert holds its own lock from its first bank access until its
   last write.
+- A response holds its home index against later requests from the cycle it
+  is accepted. Each request counts the responses in the response input when
+  it is staged (the capture register, the three-entry queue and the head
+  register, at most five) and counts each one down as the match engine takes
+  it. While its count is not 0, its home index must differ from those of the
+  head response and the queued responses. The count can include a few
+  responses accepted after the request, which then also go first.
 - No engine holds a lock while it waits for anything but a bank cycle. A
   home-busy insert reserves its overflow slot before it takes the lock and
   reads home, and one that finds no free slot waits without a lock while the
@@ -474,7 +487,7 @@ A valid action does one of three things:
    * - ``retries < MAX_RETRY``, retry queue full
      - Write back issue time ``now``, send nothing, count ``RTY_DEFER``. The
        entry is retried at a later sweep.
-   * - ``retries == MAX_RETRY``
+   * - ``retries >= MAX_RETRY``
      - Retire with a completion of status 15 and zero result
 
 The sweep never waits for a full retry queue, and a due entry that cannot be
@@ -730,7 +743,7 @@ Crossings
        high.
    * - MBIST start
      - ``tck`` to ``clk``
-     - A toggle, synchronized by ``ort_sync``. Each toggle is one start.
+     - A level, synchronized by ``ort_sync``. Its rising edge starts a run.
    * - MBIST done and running
      - ``clk`` to ``tck``
      - ``ort_sync``
@@ -1206,7 +1219,14 @@ is one ``+test=NAME``:
        Every bound of *Bounded waits* is asserted from the ports, and the run
        prints ``insert_wait_max``, ``scan_wait_max`` and
        ``stream_match_rate``. The staged-insert races run with the overflow
-       table full, so that the window cannot age past them
+       table full, so that the window cannot age past them. The run ends
+       with the ordering cases (also run alone as ``+test=ordering``): with
+       ``cpl_ready`` low and 0 to 9 responses ahead in the response input, a
+       duplicate of a finished operation's response, a stray response, or a
+       response for an overflow entry, then a request with that key 0 to 3
+       cycles later, released at once or after the request has aged. Each
+       new request must complete with its own response, and ``UNMATCHED``
+       must count exactly the stray and duplicate responses
 
 Two Murphi models check the table's ordering and replay rules at the
 smallest size at which requests collide. ``make model`` runs
@@ -1218,7 +1238,10 @@ actions and only the stalls written here, and the overflow banks' order with
 the one-cycle yield to an urgent access. It also carries the age rule of
 *Bounded waits* with ``AGE_LIMIT`` at 2, the aged insert's hold on its home
 index and the normal insert's lock check against the response and action in
-line, so that its progress check covers review case E1. The pipeline model
+line, so that its progress check covers review case E1. Its one response in
+line stands for the response input, and each request marks whether that
+response came no later than it, so the aged insert waits for an earlier
+response and holds back only a later one. The pipeline model
 runs at five sizes: two without retries, one with retries, one with four
 requests and a single slot (the only one in which an aged insert finds the
 overflow table full), and one with two chains on one overflow bank and aging
@@ -1227,9 +1250,10 @@ check that every request gets exactly one completion, that no chain loops or
 loses an entry, that no slot is freed twice, that no stale copy is written
 back, that a retried atomic never executes twice, that nothing deadlocks,
 that an insert in progress never loses its bank three times in a row nor a
-scanner read twice to a hop, that an aged insert makes its last write within
-7 cycles of aging and an aged scanner read is granted within 2, and that
-every size really ages. The models leave out the bank prediction that starts
+scanner read twice to a hop, that no request makes an access on the home
+index of a response in line that came no later than it, that an aged insert
+makes its last write within 10 cycles of aging and an aged scanner read is
+granted within 2, and that every size really ages. The models leave out the bank prediction that starts
 a new insert, and they retry a lost access in the next cycle where the RTL
 takes two or three. The waits before aging are bounded by the bench, not by
 the models. ``model/README.rst`` lists the planted faults, E1's among them.

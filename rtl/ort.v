@@ -148,6 +148,9 @@ module ort #(
     wire [7:0]  head_index;
     wire [83:0] head_payload;
     wire        head_pop;
+    wire [2:0]  queue_valid;
+    wire [35:0] queue_home;
+    wire [2:0]  response_backlog;
 
     ort_rsp_in #(
         .NUM_BANKS(NUM_BANKS)
@@ -162,7 +165,10 @@ module ort #(
         .head_bank(head_bank),
         .head_index(head_index),
         .head_payload(head_payload),
-        .head_pop(head_pop)
+        .head_pop(head_pop),
+        .queue_valid(queue_valid),
+        .queue_home(queue_home),
+        .backlog(response_backlog)
     );
 
     // Home banks and their valid and chain bits
@@ -295,6 +301,7 @@ module ort #(
     // Insert engine
     wire [47:0] insert_home;
     wire [3:0]  insert_locked;
+    wire [3:0]  insert_behind;
     wire [3:0]  insert_blocked;
     wire        predict_valid;
     wire [3:0]  predict_bank;
@@ -313,6 +320,7 @@ module ort #(
     wire [8:0]  held_slot;
     wire        aged_valid;
     wire [11:0] aged_home;
+    wire        aged_behind;
     wire        aged_blocked;
     wire        aged_start;
     wire        scan_read_aged;
@@ -345,9 +353,13 @@ module ort #(
         .clear_index(clear_index),
         .entry_home(insert_home),
         .entry_locked(insert_locked),
+        .entry_behind(insert_behind),
         .entry_blocked(insert_blocked),
+        .response_backlog(response_backlog),
+        .response_taken(head_pop),
         .aged_valid(aged_valid),
         .aged_home(aged_home),
+        .aged_behind(aged_behind),
         .aged_blocked(aged_blocked),
         .aged_start(aged_start),
         .scan_bank(scan_read_bank),
@@ -580,12 +592,16 @@ module ort #(
         .match_lock_home(match_lock_home),
         .head_valid(head_valid),
         .head_home({head_bank, head_index}),
+        .queue_valid(queue_valid),
+        .queue_home(queue_home),
         .action_valid(action_valid),
         .action_home(action_home),
         .insert_lock_valid(insert_locked),
         .insert_home(insert_home),
+        .insert_behind(insert_behind),
         .aged_valid(aged_valid),
         .aged_home(aged_home),
+        .aged_behind(aged_behind),
         .head_blocked(head_blocked),
         .action_blocked(action_blocked),
         .insert_blocked(insert_blocked),

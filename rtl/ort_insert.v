@@ -35,10 +35,15 @@ module ort_insert #(
 
     output [47:0]          entry_home,
     output [3:0]           entry_locked,
+    output [3:0]           entry_behind,
     input  [3:0]           entry_blocked,
+
+    input  [2:0]           response_backlog,
+    input                  response_taken,
 
     output                 aged_valid,
     output [11:0]          aged_home,
+    output                 aged_behind,
     input                  aged_blocked,
     output                 aged_start,
 
@@ -103,6 +108,7 @@ module ort_insert #(
     reg        e_chain [0:3];
     reg [3:0]  e_older [0:3];
     reg [3:0]  e_depend [0:3];
+    reg [2:0]  e_ahead [0:3];
 
     // Waits for the match engine
     localparam AGE_WIDTH = $clog2(AGE_LIMIT + 1);
@@ -279,6 +285,7 @@ module ort_insert #(
     reg [7:0]  s_index;
     reg        s_home_valid;
     reg        s_chain;
+    reg [2:0]  s_ahead;
 
     wire load = s_valid & (|free_entry);
     wire stage = req_valid & (!s_valid | load);
@@ -345,6 +352,32 @@ module ort_insert #(
         end else begin
             s_home_valid <= snoop_valid(s_home_valid, s_bank, s_index);
             s_chain <= snoop_chain(s_chain, s_bank, s_index);
+        end
+    end
+
+    // Responses ahead of each request. A request counts every response in the
+    // response input when it is staged, and each one the match engine takes
+    // from there. Until the count is 0 the request may not be written while a
+    // queued response has its home, so no response sees a request accepted in
+    // its own cycle or later. The count may include a few later responses.
+    wire [2:0] s_ahead_next = s_ahead - {2'b0, response_taken & (s_ahead != 3'd0)};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            s_ahead <= 3'd0;
+            for (i = 0; i < 4; i = i + 1)
+                e_ahead[i] <= 3'd0;
+        end else begin
+            if (stage)
+                s_ahead <= response_backlog;
+            else
+                s_ahead <= s_ahead_next;
+            for (i = 0; i < 4; i = i + 1) begin
+                if (load && load_entry == i[1:0])
+                    e_ahead[i] <= s_ahead_next;
+                else
+                    e_ahead[i] <= e_ahead[i] - {2'b0, response_taken & (e_ahead[i] != 3'd0)};
+            end
         end
     end
 
@@ -569,6 +602,8 @@ module ort_insert #(
 
     assign entry_home = {e_bank[3], e_index[3], e_bank[2], e_index[2], e_bank[1], e_index[1], e_bank[0], e_index[0]};
     assign entry_locked = {e_state[3][1], e_state[2][1], e_state[1][1], e_state[0][1]};
+    assign entry_behind = {e_ahead[3] != 3'd0, e_ahead[2] != 3'd0, e_ahead[1] != 3'd0, e_ahead[0] != 3'd0};
+    assign aged_behind = e_ahead[aged_entry] != 3'd0;
 
     assign take = start_select & chosen_busy;
 

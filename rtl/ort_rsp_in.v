@@ -14,7 +14,10 @@ module ort_rsp_in #(
     output [3:0]   head_bank,
     output [7:0]   head_index,
     output [83:0]  head_payload,
-    input          head_pop
+    input          head_pop,
+    output [2:0]   queue_valid,
+    output [35:0]  queue_home,
+    output [2:0]   backlog
 );
 
     // Capture register, no reset and no enable
@@ -94,5 +97,23 @@ module ort_rsp_in #(
     assign head_index = head_q[31:24];
     assign head_bank = head_q[35:32];
     assign head_payload = head_q[119:36];
+
+    // Homes of the queued responses, for the insert engine's ordering check
+    reg [2:0] queue_slot_valid;
+    reg [1:0] queue_offset;
+    integer   s;
+
+    always @* begin
+        for (s = 0; s < 3; s = s + 1) begin
+            queue_offset = (s[1:0] >= read_pointer) ? s[1:0] - read_pointer : s[1:0] + 2'd3 - read_pointer;
+            queue_slot_valid[s] = queue_offset < queue_count;
+        end
+    end
+
+    assign queue_valid = queue_slot_valid;
+    assign queue_home = {queue[2][35:24], queue[1][35:24], queue[0][35:24]};
+
+    // Responses in the input next cycle, the one accepted now included
+    assign backlog = count_next + {2'b0, rsp_valid & ready_q};
 
 endmodule

@@ -48,12 +48,16 @@ module ort_xbar #(
     input  [47:0]             match_lock_home,
     input                     head_valid,
     input  [11:0]             head_home,
+    input  [2:0]              queue_valid,
+    input  [35:0]             queue_home,
     input                     action_valid,
     input  [11:0]             action_home,
     input  [3:0]              insert_lock_valid,
     input  [47:0]             insert_home,
+    input  [3:0]              insert_behind,
     input                     aged_valid,
     input  [11:0]             aged_home,
+    input                     aged_behind,
     output                    head_blocked,
     output                    action_blocked,
     output [3:0]              insert_blocked,
@@ -225,21 +229,36 @@ module ort_xbar #(
     // Lock checks on {bank, index}. The match engine checks its own operations
     // in flight and the inserts that hold a lock. An insert checks the match
     // engine's operations in flight and also the response and action next in
-    // line, so the two never take one home in the same cycle. The aged insert
-    // checks only the operations in flight, and its home holds back the
-    // response and the action in line instead, so neither waits on the other.
+    // line, so the two never take one home in the same cycle. While responses
+    // accepted before it are still in the response input, it checks the queued
+    // ones too. The aged insert checks only the operations in flight and those
+    // earlier responses, and its home holds back the action in line, and the
+    // response in line once it is a later one, so neither waits on the other.
     reg       head_hit;
     reg       action_hit;
     reg [3:0] insert_hit;
     reg       aged_hit;
+    reg [3:0] queue_hit;
+    reg       aged_queue_hit;
     integer l;
     integer e;
+    integer q;
 
     always @* begin
-        head_hit = aged_valid & (aged_home == head_home);
+        queue_hit = 4'b0;
+        aged_queue_hit = 1'b0;
+        for (q = 0; q < 3; q = q + 1) begin
+            for (e = 0; e < 4; e = e + 1)
+                queue_hit[e] = queue_hit[e] | (queue_valid[q] & (queue_home[q*12 +: 12] == insert_home[e*12 +: 12]));
+            aged_queue_hit = aged_queue_hit | (queue_valid[q] & (queue_home[q*12 +: 12] == aged_home));
+        end
+    end
+
+    always @* begin
+        head_hit = aged_valid & !aged_behind & (aged_home == head_home);
         action_hit = aged_valid & (aged_home == action_home);
         insert_hit = 4'b0;
-        aged_hit = 1'b0;
+        aged_hit = aged_behind & ((head_valid & (head_home == aged_home)) | aged_queue_hit);
         for (l = 0; l < 4; l = l + 1) begin
             head_hit = head_hit
                      | (match_lock_valid[l] & (match_lock_home[l*12 +: 12] == head_home))
@@ -254,7 +273,8 @@ module ort_xbar #(
                 insert_hit[e] = insert_hit[e] | (match_lock_valid[l] & (match_lock_home[l*12 +: 12] == insert_home[e*12 +: 12]));
             insert_hit[e] = insert_hit[e]
                           | (head_valid & (head_home == insert_home[e*12 +: 12]))
-                          | (action_valid & (action_home == insert_home[e*12 +: 12]));
+                          | (action_valid & (action_home == insert_home[e*12 +: 12]))
+                          | (insert_behind[e] & queue_hit[e]);
         end
     end
 
