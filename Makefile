@@ -95,7 +95,7 @@ $(BUILD)/floorplan/$(DESIGN).def: $(KEYS)/floorplan.key
 place: $(BUILD)/place/$(DESIGN).def
 
 $(KEYS)/place.key: $(BUILD)/floorplan/$(DESIGN).def FORCE
-	@scripts/stage_key.sh $@ $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/scan_enable.tcl --
+	@scripts/stage_key.sh $@ $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_buffers.tcl --
 
 $(BUILD)/place/$(DESIGN).def: $(KEYS)/place.key
 	rm -rf $(BUILD)/place
@@ -189,27 +189,8 @@ $(BUILD)/eco/done: $(KEYS)/eco.key
 eco-timing: $(BUILD)/eco/done
 	$(call mode_timing,5_route,$(BUILD)/eco)
 
-# Release 1.0, the routed base of release 1.1's functional ECO. Its RTL is
-# rtl/ with eco/rtl_1_0.patch applied, and it is built by the full flow in
-# $(BUILD)/base (make base). Release 1.1 is that layout with the ECO applied.
-BASE_BUILD = $(BUILD)/base
-BASE_RTL = $(BUILD)/rtl_1_0
-
-.PHONY: base base-rtl
-base-rtl:
-	rm -rf $(BASE_RTL)
-	mkdir -p $(BASE_RTL)
-	cp $(RTL_FILES) $(BASE_RTL)/
-	patch -s -p2 -d $(BASE_RTL) < eco/rtl_1_0.patch
-
-base: base-rtl
-	$(MAKE) --no-print-directory final BUILD=$(BASE_BUILD) RTL_DIR=$(BASE_RTL) FINAL_INPUT=eco
-
-include scripts/functional_eco.mk
-
-# Final database, DEF, netlist and GDS, after the timing ECO (the base) or
-# after the functional ECO on the base (release 1.1)
-FINAL_INPUT ?= fneco
+# Final database, DEF, netlist and GDS, after the timing ECO
+FINAL_INPUT ?= eco
 final: $(BUILD)/final/$(DESIGN).def
 
 $(KEYS)/final.key: $(BUILD)/$(FINAL_INPUT)/done FORCE
@@ -471,6 +452,3 @@ model:
 	$(MAKE) --no-print-directory -C model
 
 FORCE:
-
-# The ECO needs the routed base
-$(KEYS)/fneco.key: base

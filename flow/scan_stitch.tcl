@@ -185,3 +185,5 @@ puts $file "END SCANCHAINS"
 close $file
 
 source [file join [file dirname [info script]] scan_enable.tcl]
+
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -1,4 +1,4 @@
-include = ["signoff/ort.limits.toml", "signoff/ort_frozen.toml"]
+include = ["signoff/ort.limits.toml"]
 design = "design.json"
 name = "ort-$workload"
 
