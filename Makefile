@@ -37,7 +37,7 @@ SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subs
 # has no scan twin, and SDFL (falling edge) is no twin of SDFH.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_*
 FLOW_CONFIG = $(abspath flow/config.mk)
-FLOW_FILES = flow/config.mk flow/die_size.tcl flow/floorplan.tcl flow/scan_util.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOW_FILES = flow/config.mk flow/die_size.tcl flow/floorplan.tcl flow/scan_util.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pin_plan.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) SDC_FILE=$(FLOW_SDC) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_FLOW_ARGS)
@@ -188,6 +188,19 @@ $(BUILD)/eco/done: $(KEYS)/eco.key
 
 eco-timing: $(BUILD)/eco/done
 	$(call mode_timing,5_route,$(BUILD)/eco)
+
+# Pin plan from a released layout's DEF (generated, committed): make
+# pin-plan PIN_PLAN_DEF=FINAL.def PIN_PLAN_RELEASE="release N"
+.PHONY: pin-plan pin-plan-fault
+pin-plan:
+	python3 scripts/pin_plan.py $(PIN_PLAN_DEF) "$(PIN_PLAN_RELEASE)" flow/pin_plan.tcl
+
+# The generator must refuse a pin it cannot read
+pin-plan-fault:
+	mkdir -p $(BUILD)/fault
+	printf 'UNITS DISTANCE MICRONS 1000 ;\nPINS 1 ;\n    - a + NET a + DIRECTION INPUT + USE SIGNAL\n      + PORT\n        + LAYER M4 ( -42 -12 ) ( 42 12 )\n        + PLACED ( 42 100 ) S ;\nEND PINS\n' > $(BUILD)/fault/pins.def
+	! python3 scripts/pin_plan.py $(BUILD)/fault/pins.def fault $(BUILD)/fault/pin_plan.tcl
+	@echo "pin-plan-fault: the generator refused a pin in an orientation it does not read"
 
 # Final database, DEF, netlist and GDS, after the timing ECO
 FINAL_INPUT ?= eco

@@ -155,6 +155,11 @@ pin_group $scan_pins bottom [expr {$south_begin + 1.4 * $south_third}] $south_fi
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$die_width / 2 + 4.0}] $die_height] -force_to_die_boundary
 
+# Every later release keeps the pins where release 1.1 has them, so the
+# chip top needs no change. place_pins then only places a port that the
+# plan does not name, within its group.
+source [file join [file dirname [info script]] pin_plan.tcl]
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Floorplan as it starts, before repair and scan, for the floorplan check
