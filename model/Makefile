@@ -125,7 +125,7 @@ PIPELINE_FAULTS = fault-insert-insert-lock fault-due-recheck fault-single-match-
                   fault-lock-before-reserve fault-hop-stall fault-unlocked-single-write \
                   fault-issue-before-write fault-home-yield fault-hop-yield \
                   fault-aged-checks-line fault-aged-keeps-hold fault-aged-urgency \
-                  fault-aged-scan-yield
+                  fault-aged-scan-yield fault-aged-passes-earlier
 
 .PHONY: $(MESSAGE_FAULTS) $(PIPELINE_FAULTS)
 
@@ -185,6 +185,10 @@ fault-aged-urgency: $(BUILD)/pipeline_retry.m
 
 fault-aged-scan-yield: $(BUILD)/pipeline_cross.m
 	$(call expect_failure,$(BUILD)/pipeline_cross.m,$@,$(PIPELINE_OPTIONS),$(call plant,NO_AGED_SCAN_YIELD),aged scanner read not served)
+
+# the aged insert holds back and passes a response accepted before its request
+fault-aged-passes-earlier:
+	$(call expect_failure,pipeline.m,$@,$(PIPELINE_OPTIONS),$(call plant,AGED_PASSES_EARLIER),request started ahead of an earlier response)
 
 clean:
 	rm -rf $(BUILD)

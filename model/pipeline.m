@@ -24,8 +24,9 @@ const
   AGING: true;
   AGE_LIMIT: 2;
 
-  -- bounds on the wait of an aged insert (aging to last write) and of an aged scanner read
-  AGED_INSERT_LIMIT: 7;
+  -- bounds on the wait of an aged insert (aging to last write, an earlier response to its home
+  -- index included) and of an aged scanner read
+  AGED_INSERT_LIMIT: 10;
   AGED_SCAN_LIMIT: 2;
 
   -- planted faults, each set by one fault target
@@ -42,6 +43,7 @@ const
   AGED_KEEPS_HOLD: false;
   NO_AGED_SCAN_YIELD: false;
   NO_AGED_URGENCY: false;
+  AGED_PASSES_EARLIER: false;
 
 type
   Context: scalarset(CONTEXTS);
@@ -101,6 +103,7 @@ type
     count: 0..AGE_LIMIT;
     aged: boolean;
     aged_cycles: 0..AGED_INSERT_LIMIT;
+    behind: boolean;
   end;
 
   -- the aged insert's home index, which the issue stage holds back
@@ -346,14 +349,23 @@ begin
   return s.aged_index.busy & s.aged_index.index = i;
 end;
 
+-- The response in line was accepted no later than the aged insert's request.
+function AgedBehind(var s: Machine): boolean;
+begin
+  return exists p: Position do
+           s.window[p].state != EMPTY & s.window[p].aged & s.window[p].behind
+         end;
+end;
+
 function NoFreeSlot(var s: Machine): boolean;
 begin
   return forall f: Slot do s.allocated[f] end;
 end;
 
 -- The aged insert makes its first access when the insert engine is free, no match operation
--- in flight holds its index and a busy home has its slot. It ignores the response and action
--- in line, which it holds back, and the bank prediction, since the access is urgent.
+-- in flight holds its index, no response accepted before it waits in line with that index,
+-- and a busy home has its slot. It ignores a later response and the action in line, which it
+-- holds back, and the bank prediction, since the access is urgent.
 function AgedReady(var s: Machine): 0..WINDOW;
 var i: Index;
 begin
@@ -364,6 +376,9 @@ begin
         i := HomeOf(e.key);
         if MatchLocked(s, i) | InsertLocked(s, i, p) then return WINDOW; endif;
         if AGED_CHECKS_LINE & InLine(s, i) then return WINDOW; endif;
+        if e.behind & !AGED_PASSES_EARLIER & s.response.busy & HomeOf(s.response.key) = i then
+          return WINDOW;
+        endif;
         if s.valid[i] & NoFreeSlot(s) & !LOCK_BEFORE_RESERVE then return WINDOW; endif;
         return p;
       endif;
@@ -388,7 +403,8 @@ begin
   endif;
   if from_action | !s.response.busy then return false; endif;
   i := HomeOf(s.response.key);
-  return !MatchLocked(s, i) & !InsertLocked(s, i, WINDOW) & !Held(s, i);
+  return !MatchLocked(s, i) & !InsertLocked(s, i, WINDOW)
+         & !(Held(s, i) & (AGED_PASSES_EARLIER | !AgedBehind(s)));
 end;
 
 procedure Completion(var n: Machine; c: Context);
@@ -680,6 +696,11 @@ begin
     n.arriving.timeout := false;
     n.arriving.key := s.response.key;
     ClearResponse(n.response);
+    for p: Position do
+      if n.window[p].state != EMPTY then
+        n.window[p].behind := false;
+      endif;
+    endfor;
   endif;
   if issue then
     n.arriving.at := i;
@@ -1006,6 +1027,7 @@ begin
       s.window[p].losses := 0;
       s.window[p].count := 0;
       s.window[p].aged := false;
+      s.window[p].behind := s.response.busy;
     endif;
   endfor;
   assert placed "window overrun";
@@ -1321,6 +1343,14 @@ invariant "aged scanner read not served within AGED_SCAN_LIMIT cycles"
 
 invariant "aged index register out of step with the window"
   AgingSound();
+
+-- A request accepted in the cycle of the response in line, or later, makes no access on that
+-- response's home index before the response issues, so the response cannot find it.
+invariant "request started ahead of an earlier response to its home"
+  forall p: Position do
+    m.window[p].state = EMPTY | m.window[p].state = WAITING | !m.window[p].behind
+    | !m.response.busy | HomeOf(m.response.key) != HomeOf(m.window[p].key)
+  end;
 
 -- Each size that ages must reach these states, so that the checks above are not vacuous.
 cover "aged insert holding back the response in line"
