@@ -1,10 +1,11 @@
-# Port buffers, after the first global placement
+# Port buffers, after the first global placement and after the repair that
+# follows the clock tree
 #
-# Timing-driven global placement can take out the buffer that buffer_ports
-# put behind a port, and leave the port on logic. Each signal port that
-# meets logic directly gets a buffer of its own again, placed at the port.
-# Clock ports are the tree's, and the scan ports have buffers from the
-# scan scripts.
+# Timing-driven global placement and timing repair can take out the buffer
+# that buffer_ports put behind a port, and leave the port on logic. Each
+# signal port that meets logic directly gets a buffer of its own again,
+# placed at the port and kept from later repair. Clock ports are the tree's,
+# and the scan ports have buffers from the scan scripts.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -72,6 +73,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
   }
+  $buffer setDoNotTouch 1
   lappend buffered $name
 }
 puts "Port buffers put back: [llength $buffered] ([join $buffered {, }])"

@@ -24,5 +24,6 @@ read_sdc $::env(ORT_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
