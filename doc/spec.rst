@@ -320,7 +320,7 @@ overflow table, the action slot and ``SCAN_PACE`` are outside these bounds.
 A stream to one home index is already limited by the index's lock, since a
 response waits for the previous one's write-back, to about one match in four
 cycles. An aged insert to that index first lets the responses accepted before
-it go (at most five, about four cycles each), then holds the later ones back
+it go (at most four, about four cycles each), then holds the later ones back
 while the operations in flight finish and it writes. The bounds in the table
 assume that the stream's responses have other home indices than the waiting
 requests, as in bench run ``hazards``.
@@ -372,11 +372,14 @@ operation in flight that may still change that home's chain.
   last write.
 - A response holds its home index against later requests from the cycle it
   is accepted. Each request counts the responses in the response input when
-  it is staged (the capture register, the three-entry queue and the head
-  register, at most five) and counts each one down as the match engine takes
-  it. While its count is not 0, its home index must differ from those of the
-  head response and the queued responses. The count can include a few
-  responses accepted after the request, which then also go first.
+  it is staged (the capture register's beat, the three-entry queue and the
+  head register, at most four) and counts each one down as the match engine
+  takes it. While its count is not 0, its home index must differ from those
+  of the head response and the queued responses. A response still on the
+  pins in the staging cycle is not counted, which keeps the pins off this
+  path: the request input takes two cycles, so that response came after the
+  request. The count can include a few responses accepted after the
+  request, which then also go first.
 - No engine holds a lock while it waits for anything but a bank cycle. A
   home-busy insert reserves its overflow slot before it takes the lock and
   reads home, and one that finds no free slot waits without a lock while the

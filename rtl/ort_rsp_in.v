@@ -113,7 +113,10 @@ module ort_rsp_in #(
     assign queue_valid = queue_slot_valid;
     assign queue_home = {queue[2][35:24], queue[1][35:24], queue[0][35:24]};
 
-    // Responses in the input next cycle, the one accepted now included
-    assign backlog = count_next + {2'b0, rsp_valid & ready_q};
+    // Responses in the head register and queue next cycle, the capture
+    // register's beat included. A response accepted at the pins in the same
+    // cycle is left out, to keep the pins off this path: the request input
+    // takes two cycles, so that response came after the staged request.
+    assign backlog = count_next;
 
 endmodule
