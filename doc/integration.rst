@@ -14,42 +14,44 @@ that involves an SRAM rests on the SRAMs' typical-only Liberty, derated by
 10% at both corners, and on the specification's estimate of their power, so
 those figures are estimates.
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
-Release 1.1 changes behaviour only. It is built as the release 1.0 layout
-with a functional ECO applied (record r22), so the outline, the pins and
-their order, the layers, the macros and the supply grid stay those of 1.0:
-the hand-off LEF's 810 pins equal 1.0's in name, order and shape (``make
-handoff-pins``), and sign-off's ``frozen`` check holds ports, pins, pin
-order, outline and placement to the 1.0 layout. Inside, the ECO added 2,332
-cells and 42 scan flops, removed 803 cells and resized 1,178, so the scan
-chains, the timing views and the figures below that come from the layout
-change a little. The clock arrivals, the reference registers of the port
-budgets, the view comparisons and the supply figures below were measured
-again on release 1.1's layout (run r23); the port budgets themselves are
-1.0's. The ECO did not rebuild the clock tree: registers that its timing
-repair resized and moved (``u_req_in.main_data[39]`` by 121 um, say) now
-hang on longer clock wires, so ``clk``'s latest register arrives 314 ps
-after the edge at the slow corner, 16 ps later than in 1.0, and its skew
-grew from 33.5 to 48.6 ps. Sign-off timed every path with these arrivals.
-The chip top will see these changes:
+Release 1.1.1 changes behaviour only where responses and requests meet on one
+key: a response never retires a request accepted in the same cycle or later
+(*Interface of ort*, section *Matching a response*). Release 1.1 could let a
+duplicate or stray response that still waited in the response input retire a
+new request with its key, with the duplicate's result. The repair is in the
+RTL, and release 1.1.1 is a new layout of it from synthesis on, not an ECO.
+Its floorplan places every signal pin where release 1.1 has it (a pin plan
+taken from release 1.1's layout), so the hand-off LEF's 810 pins equal
+release 1.1's, and so release 1.0's, in name, order and shape. The outline,
+macro places, layers and supply grid come from the same scripts as before.
+Inside, every cell is placed and routed again, so the scan chains, the timing
+views and every figure below that comes from the layout are new; they were
+measured on release 1.1.1's layout (runs r25 and r26). The port budgets are
+unchanged. The chip top will see these changes since release 1.0:
 
+- A response that arrives while the completion port is held can no longer
+  retire a request with its key that was accepted after it. A request with
+  the key of a response that still waits in the block is written only after
+  that response's lookup, so it may wait a few cycles longer.
 - A new insert and the timeout scanner no longer wait without bound while
-  responses stream to one home bank. Under an unbroken stream to one bank,
-  one response a cycle with ``cpl_ready`` and ``rty_ready`` high, the request
-  at position k of that bank's queue is written within 40k + 8 cycles of the
-  queue's first request being offered, the scanner waits at most 44 cycles at
-  one entry, and the stream keeps at least 0.889 matches per cycle
-  (*Architecture of ort*, section *Bounded waits*). With keys spread evenly
-  nothing changes.
-- ``rsp_ready`` can now fall for a few cycles while the completion port is
-  ready: a request that has waited 16 cycles holds back responses to its home
+  responses stream to one home bank (release 1.1). Under an unbroken stream
+  to one bank, one response a cycle with ``cpl_ready`` and ``rty_ready``
+  high, the request at position k of that bank's queue is written within
+  40k + 8 cycles of the queue's first request being offered, the scanner
+  waits at most 44 cycles at one entry, and the stream keeps at least 0.889
+  matches per cycle (*Architecture of ort*, section *Bounded waits*). With
+  keys spread evenly nothing changes.
+- ``rsp_ready`` can fall for a few cycles while the completion port is ready:
+  a request that has waited 16 cycles holds back later responses to its home
   index until it is written, and the response queue at the pins then fills.
   A response stream to one home index was already limited by that index's
   lock to about one match in four cycles.
-- The ``ID`` register reads 0x0A7E_0200 + ``NUM_BANKS`` (version 2), so
-  software can tell 1.1 from 1.0.
+- The ``ID`` register reads 0x0A7E_0200 + ``NUM_BANKS`` (version 2), as in
+  release 1.1, so software can tell 1.1 and 1.1.1 from 1.0, but not from
+  each other.
 
 Hand-off
 --------
@@ -139,9 +141,10 @@ Clocks
 ``clk`` (800 MHz), ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous
 to each other in every mode but scan shift, where the tester drives ``clk``
 and ``pclk`` in phase at 100 MHz. Each has its own clock tree inside the
-block. The figures below were measured on release 1.1's final layout by
-``make clock-report`` (run r23; release 1.0's are in run r14), in the
-functional mode, from the clock pin to the registers' clock pins.
+block. The figures below were measured on release 1.1.1's final layout by
+``make clock-report`` (run r25; release 1.0's are in run r14, release 1.1's
+in r23), in the functional mode, from the clock pin to the registers' clock
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -155,61 +158,61 @@ functional mode, from the clock pin to the registers' clock pins.
      - Skew, ps
    * - ``clk``
      - slow
-     - 9,921
-     - 265.8
-     - 279.2
-     - 314.4
-     - 48.6
+     - 9,936
+     - 275.1
+     - 288.2
+     - 303.3
+     - 28.1
    * - ``clk``
      - fast
-     - 9,921
-     - 142.3
-     - 150.5
-     - 165.3
-     - 23.0
+     - 9,936
+     - 147.5
+     - 156.5
+     - 170.6
+     - 23.1
    * - ``pclk``
      - slow
      - 73
-     - 81.0
-     - 81.5
-     - 82.8
-     - 1.8
+     - 123.4
+     - 124.3
+     - 125.0
+     - 1.6
    * - ``pclk``
      - fast
      - 73
-     - 41.8
-     - 42.4
-     - 43.3
-     - 1.5
+     - 64.7
+     - 66.0
+     - 66.6
+     - 1.9
    * - ``tck``
      - slow
      - 65
-     - 114.3
-     - 115.0
-     - 116.1
-     - 1.8
+     - 123.9
+     - 124.6
+     - 125.8
+     - 1.9
    * - ``tck``
      - fast
      - 65
-     - 58.7
-     - 59.7
-     - 61.8
-     - 3.1
+     - 65.1
+     - 66.0
+     - 66.8
+     - 1.8
 
-The SRAM clock pins are clocked 24.4 to 52.2 ps ahead of the registers' mean
-at the slow corner, so that their 55 ps input hold is met mostly by skew. The
-registers behind each port group arrive within 13.0 ps of their clock's mean
-at the slow corner, but for ``req_*`` at 31.3 ps, where the ECO moved
-``u_req_in.main_data[39]`` (15.7 ps in 1.0).
+The SRAM clock pins are clocked 27.2 to 71.2 ps ahead of the registers' mean
+at the slow corner, so that their 55 ps input hold is met largely by skew.
+The registers behind each port group arrive within 14.9 ps of their clock's
+mean at the slow corner (``rty_*``).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top therefore balances its tree to the ``clk`` pin so that the
 registers that face the block are clocked the block's insertion delay later
-than the pin, 279 ps at the slow corner and 150 ps at the fast corner. The
+than the pin, 288 ps at the slow corner and 157 ps at the fast corner. The
 timing views carry this latency in their arcs, so a top that is timed with
 the views and a propagated clock sees it without further settings. Each
-clock's budgets refer to one register near the mean, which the clock reaches
-at these times after its edge at the input of the port's driver:
+clock's budgets refer to one register near the mean, chosen at each corner,
+which the clock reaches at these times after its edge at the input of the
+port's driver:
 
 .. list-table::
    :header-rows: 1
@@ -221,34 +224,34 @@ at these times after its edge at the input of the port's driver:
      - Late, ps
    * - ``clk``
      - slow
-     - ``u_dac.queue_data0[23]``
-     - 258.2
-     - 303.3
+     - ``u_insert.cmd_wdata_q[10]``
+     - 263.1
+     - 309.3
    * - ``clk``
      - fast
-     - ``u_dac.queue_data0[23]``
-     - 142.1
-     - 166.3
+     - ``u_home_bank[0].u_bank_state.chain[210]``
+     - 153.9
+     - 180.7
    * - ``pclk``
      - slow
-     - ``u_apb.address_q[0]``
-     - 74.0
-     - 89.2
+     - ``u_apb.prdata_q[10]``
+     - 116.1
+     - 133.6
    * - ``pclk``
      - fast
-     - ``u_apb.address_q[0]``
-     - 38.9
-     - 46.4
+     - ``u_apb.prdata_q[10]``
+     - 61.3
+     - 70.6
    * - ``tck``
      - slow
-     - ``u_tap.idcode_shift[18]``
-     - 106.2
-     - 124.3
+     - ``u_tap.u_status_sync.sync_meta[1]``
+     - 117.4
+     - 134.2
    * - ``tck``
      - fast
-     - ``u_tap.idcode_shift[18]``
-     - 54.8
-     - 63.7
+     - ``u_tap.instruction[1]``
+     - 60.9
+     - 70.4
 
 Port budgets
 ------------
@@ -374,8 +377,8 @@ checkerboard, and each feeds the M9 straps under its 16 um pad.
        (175, 125)
 
 Power and drop were measured by the sign-off command's ``power`` and ``ir``
-checks on release 1.1's final layout in its release run (r23; release 1.0's
-figures are in runs r16 and r20), at the typical corner and 0.7 V, with
+checks on release 1.1.1's final layout in its record runs (r25; release
+1.1's figures are in run r23, release 1.0's in r16 and r20), at the typical corner and 0.7 V, with
 activity from a window of each bench run: the steady state of the request and
 response flood with the scanner running (3.5 us), and the March phase of
 MBIST with all thirteen macros clocked on every cycle (3.2 us). The macros'
@@ -391,25 +394,25 @@ power is the specification's estimate.
      - ``VSS`` drop
      - Worst rail at 1.25 times the power
    * - Flood
-     - 63.6 mW
-     - 91 mA
-     - 0.82%
+     - 62.6 mW
+     - 89 mA
+     - 0.81%
      - 0.88%
-     - 1.10% (114 mA)
+     - 1.10% (112 mA)
    * - MBIST March phase
-     - 83.4 mW
+     - 83.2 mW
      - 119 mA
-     - 1.16%
-     - 1.31%
-     - 1.64% (149 mA)
+     - 1.17%
+     - 1.32%
+     - 1.65% (149 mA)
 
-The worst drop lies at the home banks of the south row (``VDD`` at home bank 5,
-``VSS`` at home bank 7), between bumps.
+The worst drop lies at two home banks between bumps: ``VDD`` at home bank 4
+in the north row, ``VSS`` at home bank 7 in the south row.
 
 The requirement allows 3% of static drop per rail at 1.25 times the power,
-and the levels' drops add. The block takes 1.10% of it in the flood and 1.64%
+and the levels' drops add. The block takes 1.10% of it in the flood and 1.65%
 while MBIST runs, counted from ideal supplies at its bumps, so the top's grid,
-the bumps and the package have 1.90% and 1.36% left.
+the bumps and the package have 1.90% and 1.35% left.
 
 Test
 ----
@@ -420,14 +423,13 @@ Test
    * - Item
      - Value
    * - Scan chains
-     - 16, ``scan_in[i]`` to ``scan_out[i]``, 621 to 627 flops each (9,990
-       scan flops), within 0.97% of each other (release 1.1; 1.0 had 621 or
-       622 flops, 9,948 in all)
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, 625 or 626 flops each (10,001
+       scan flops), within 0.16% of each other (release 1.1.1, run r25)
    * - Shift
      - 100 MHz on ``clk`` and ``pclk`` in phase, ``test_mode`` and
-       ``scan_en`` high, 627 cycles a load (622 in release 1.0)
+       ``scan_en`` high, 626 cycles a load
    * - Lockup latches
-     - 4 DLL latches (``scan_lockup_*``), on chains 8 and 9 where they pass
+     - 6 DLL latches (``scan_lockup_*``), on chains 8, 10 and 11 where they pass
        between ``clk`` and ``pclk`` flops
    * - Not on a chain
      - The TAP's flops and the reset synchronizers' flops
@@ -474,14 +476,19 @@ differ by more than a picosecond, the block takes credit for the clock path
 that a port's register shares with the reference register of its budget. The
 top cannot take it, because its own registers share with the block only the
 clock ahead of the ``clk`` pin, so the views are more pessimistic than the
-block, by up to 18.2 ps (``rty_*`` hold, slow corner, release 1.1; 28.3 ps in
-1.0), and never more than 0.7 ps more optimistic. Without that credit, every
-port slack of the views lies within 5 ps of the block's, which the check
-requires.
+block, by up to 30.0 ps on a group's worst path (``rty_*`` setup, slow
+corner, release 1.1.1; 18.2 ps in 1.1, 28.3 ps in 1.0). Without that
+credit, the check requires every port slack of the views to lie within 5 ps
+of the block's. On release 1.1.1's views it does not: 14 slacks of eight
+``req_data`` inputs miss by up to 1.8 ps (6.8 ps for ``req_data[31]``,
+setup at the slow corner, where the view is the more pessimistic), and at
+four of them the view's hold slack is up to 6.4 ps more optimistic than the
+block's, at hold slacks of 98 ps and more. Every other port lies within
+5 ps. The miss is listed under *Known limits* in the README.
 
-The comparison of release 1.1's ``make handoff`` on the clean checkout of
-its release run (run r23; release 1.0's figures are in runs r17 and r20), in
-ps. The credit is
+The comparison of release 1.1.1's ``make handoff`` (run r25; release 1.1's
+figures are in run r23, release 1.0's in r17 and r20), in ps, on each
+group's worst path. The credit is
 the clock reconvergence pessimism that the block removes on the group's
 worst path.
 
@@ -498,115 +505,115 @@ worst path.
      - Credit
    * - ``req``
      - slow
-     - 152.9
-     - 161.6
-     - 7.3
-     - 46.9
-     - 46.7
+     - 223.0
+     - 223.2
+     - 0.0
+     - 72.2
+     - 71.1
      - 0.0
    * - ``rty``
      - slow
-     - 197.0
-     - 197.6
-     - 0.0
-     - 93.0
-     - 111.2
-     - 18.5
+     - 115.3
+     - 145.3
+     - 28.2
+     - 89.7
+     - 99.1
+     - 9.7
    * - ``rsp``
      - slow
-     - 155.2
-     - 155.6
-     - 0.0
-     - 66.7
-     - 67.4
+     - 124.8
+     - 126.2
+     - 0.5
+     - 68.3
+     - 69.0
      - 0.0
    * - ``cpl``
      - slow
-     - 192.6
-     - 192.0
+     - 114.3
+     - 113.8
      - 0.0
-     - 73.1
-     - 73.9
+     - 76.9
+     - 77.5
      - 0.0
    * - ``chk``
      - slow
-     - 188.0
-     - 187.3
+     - 168.3
+     - 167.7
      - 0.0
-     - 62.8
-     - 62.9
+     - 39.4
+     - 40.0
      - 0.0
    * - ``apb``
      - slow
-     - 4510.5
-     - 4509.9
+     - 4422.6
+     - 4421.8
      - 0.0
-     - 51.2
-     - 51.6
+     - 52.2
+     - 53.1
      - 0.0
    * - TAP
      - slow
-     - 9701.4
-     - 9709.8
-     - 7.2
-     - 60.5
-     - 61.3
+     - 9755.4
+     - 9764.8
+     - 7.9
+     - 72.6
+     - 73.8
      - 0.0
    * - ``req``
      - fast
-     - 363.5
-     - 365.6
+     - 398.4
+     - 398.8
      - 0.0
-     - 32.5
-     - 32.5
+     - 49.2
+     - 47.7
      - 0.0
    * - ``rty``
      - fast
-     - 375.8
-     - 381.2
-     - 5.1
-     - 38.9
-     - 48.2
-     - 9.7
+     - 375.6
+     - 375.3
+     - 0.0
+     - 24.5
+     - 29.0
+     - 4.8
    * - ``rsp``
      - fast
-     - 281.6
-     - 281.6
+     - 259.3
+     - 259.0
      - 0.0
-     - 22.4
-     - 22.8
+     - 31.8
+     - 32.2
      - 0.0
    * - ``cpl``
      - fast
-     - 375.5
-     - 375.0
+     - 323.1
+     - 322.8
      - 0.0
-     - 28.6
-     - 29.1
-     - 0.0
+     - 29.3
+     - 37.3
+     - 8.3
    * - ``chk``
      - fast
-     - 443.1
-     - 442.7
+     - 393.3
+     - 393.0
      - 0.0
-     - 22.0
-     - 22.7
+     - 25.0
+     - 25.6
      - 0.0
    * - ``apb``
      - fast
-     - 4741.6
-     - 4741.0
+     - 4704.9
+     - 4704.3
      - 0.0
-     - 19.3
-     - 19.7
+     - 20.3
+     - 20.9
      - 0.0
    * - TAP
      - fast
-     - 9844.7
-     - 9849.8
-     - 3.8
-     - 22.6
-     - 23.1
+     - 9865.1
+     - 9870.7
+     - 4.2
+     - 28.4
+     - 29.2
      - 0.0
 
 The LEF's pins must match the final DEF's pins and the GDS's pin shapes and

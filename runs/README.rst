@@ -282,3 +282,16 @@ standard cells and macros, as the flow's design-area report gives it.
      - not read
      - 0, deck clean
      - as r22
+   * - r25
+     - 2026-12-23 02:42
+     - 339165d to 4e56bf5
+     - release 1.1.1 as a new layout with the response-order repair: four
+       layouts (port buffer put back and kept, release 1.1's pin plan, pin
+       beat left out of the count); whole sign-off with ``--record`` of both
+       configurations, PASS; own checks; hand-off (view timing misses)
+     - +93.5
+     - 0
+     - +11.3
+     - 41
+     - 0, deck clean
+     - 19,378 (cells 8,844 by sign-off, macros 10,534)
