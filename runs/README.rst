@@ -295,3 +295,14 @@ standard cells and macros, as the flow's design-area report gives it.
      - 41
      - 0, deck clean
      - 19,378 (cells 8,844 by sign-off, macros 10,534)
+   * - r26
+     - 2026-12-23 03:57
+     - f055626, clean clone
+     - release 1.1.1: ``make signoff`` with the release bars, PASS (record
+       compared); own checks; MBIST variant whole with the release bars
+     - +93.5
+     - 0
+     - +11.3
+     - 41 (as r25)
+     - 0, deck clean
+     - 19,378 (as r25)
