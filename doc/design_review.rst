@@ -16,7 +16,8 @@ The last column names the bench run (``+test=NAME``), the Murphi model (run by
 the bench run passed in the release run r20 (commit d8e40be), or that the
 model passed in ``make model`` on commit 9c7d052 (its planted faults are
 listed in ``model/README.rst``). For rows E1 to E5 it refers to release
-1.1, as each row states. The bench runs are named as a whole: which cases each run holds is
+1.1, as each row states, and for F1 to the bench run inside release
+1.1.1's release run r26. The bench runs are named as a whole: which cases each run holds is
 written in the bench, and not every case was traced to a line of it.
 
 .. list-table::

@@ -299,7 +299,8 @@ standard cells and macros, as the flow's design-area report gives it.
      - 2026-12-23 03:57
      - f055626, clean clone
      - release 1.1.1: ``make signoff`` with the release bars, PASS (record
-       compared); own checks; MBIST variant whole with the release bars
+       compared); own checks; MBIST variant whole with the release bars,
+       PASS (record compared)
      - +93.5
      - 0
      - +11.3

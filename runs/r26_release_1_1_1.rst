@@ -1,5 +1,5 @@
 r26: release 1.1.1, SIGNOFF PASS with the release bars
-=====================================================
+======================================================
 
 Release 1.1.1 is commit f055626, a new layout of the RTL with the
 response-order repair (r25). The run took a clean clone of that commit into
@@ -53,7 +53,14 @@ of the final netlist passed::
    RESET X PASS: 9 control outputs known from 100 ns, resets released at 200 ns, run to 3200 ns
 
 The MBIST variant's whole run with the release bars, ``make signoff-mbist``,
-ran on the same build from 04:44 UTC.
+ran on the same build from 04:44 UTC and exited 0 after 30 min 5 s::
+
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS ort-mbist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with IR drop VDD 1.17% and VSS 1.32% at 83.2 mW, as r25 recorded. A CI run
+of ``.ci/run`` on a clean clone of e3f1e36 (6 threads, empty HOME) went
+beside it and passed 5 of 5 steps in 13 min 18 s.
 
 Not run here
 ------------
