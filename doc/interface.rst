@@ -418,9 +418,10 @@ and ``rty_ready`` high, the request at position k of that bank's queue is
 written at most 40k + 8 cycles after the queue's first request was offered.
 An aged request waits for the responses accepted before it with its home
 index and for the match operations in flight on that index, and meanwhile
-responses with that home index accepted after it are held at the issue stage,
-so ``rsp_ready`` can fall for a few cycles even though the completion port is
-ready. Timeout actions go ahead of responses and every hop costs a bank cycle,
+later responses with that home index are held at the issue stage, except a
+few accepted shortly after it (at most four), which may go first. The held
+responses can make ``rsp_ready`` fall for a few cycles even though the
+completion port is ready. Timeout actions go ahead of responses and every hop costs a bank cycle,
 so while many entries of a long chain are due, ``rsp_ready`` can stay low for
 thousands of cycles with ``cpl_ready`` high. The stream itself keeps at least
 0.889 matches per cycle. Waits for ``cpl_ready``, ``rty_ready`` and a full

@@ -321,9 +321,7 @@ A stream to one home index is already limited by the index's lock, since a
 response waits for the previous one's write-back, to about one match in four
 cycles. An aged insert to that index first lets the responses accepted before
 it go (at most four, about four cycles each), then holds the later ones back
-while the operations in flight finish and it writes. The bounds in the table
-assume that the stream's responses have other home indices than the waiting
-requests, as in bench run ``hazards``.
+while the operations in flight finish and it writes.
 
 With keys spread evenly, no request waits 16 cycles for the match engine, so
 nothing ages and the insert rate, match rate and completion latency are those
