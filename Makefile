@@ -283,10 +283,11 @@ handoff-check-fault: $(HANDOFF)/done
 # Timing views against the flat block. Each corner's view is read into a top
 # of one instance with the block's port budgets, drivers and loads. Every
 # port's setup and hold slack must then lie within VIEW_TOLERANCE_PS of the
-# block's own at that corner, less the block's reconvergence credit. The
-# views' tables were up to 4.1 ps off on the final layout (req_data inputs),
-# and a larger error would hide a quarter of the smallest port hold slack at
-# the fast corner (about 19 ps).
+# block's own at that corner, less the block's reconvergence credit. An
+# input's wire up to its first cell reaches the view as a pin capacitance
+# only, so the flow keeps each input's buffer at its pin
+# (flow/port_buffers.tcl). The tolerance is under a third of the smallest
+# port hold slack at the fast corner (17.7 ps on the final layout, run r27).
 VIEW_TOLERANCE_PS = 5
 VIEW_CHECK_DIR = $(HANDOFF)/checks/views
 
