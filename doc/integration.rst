@@ -14,23 +14,25 @@ that involves an SRAM rests on the SRAMs' typical-only Liberty, derated by
 10% at both corners, and on the specification's estimate of their power, so
 those figures are estimates.
 
-Release 1.1.1
+Release 1.1.2
 -------------
 
-Release 1.1.1 changes behaviour only where responses and requests meet on one
-key: a response never retires a request accepted in the same cycle or later
-(*Interface of ort*, section *Matching a response*). Release 1.1 could let a
-duplicate or stray response that still waited in the response input retire a
-new request with its key, with the duplicate's result. The repair is in the
-RTL, and release 1.1.1 is a new layout of it from synthesis on, not an ECO.
-Its floorplan places every signal pin where release 1.1 has it (a pin plan
-taken from release 1.1's layout), so the hand-off LEF's 810 pins equal
-release 1.1's, and so release 1.0's, in name, order and shape. The outline,
-macro places, layers and supply grid come from the same scripts as before.
-Inside, every cell is placed and routed again, so the scan chains, the timing
-views and every figure below that comes from the layout are new; they were
-measured on release 1.1.1's layout (runs r25 and r26). The port budgets are
-unchanged. The chip top will see these changes since release 1.0:
+Release 1.1.2 has the RTL of release 1.1.1 and a new layout of it, in which
+every input but the clocks has its first cell at its pin. Release 1.1.1 changed behaviour only
+where responses and requests meet on one key: a response never retires a
+request accepted in the same cycle or later (*Interface of ort*, section
+*Matching a response*). Release 1.1 could let a duplicate or stray response
+that still waited in the response input retire a new request with its key,
+with the duplicate's result. Both 1.1.1 and 1.1.2 are new layouts from
+synthesis on, not ECOs. The floorplan places every signal pin where release
+1.1 has it (a pin plan taken from release 1.1's layout), so the hand-off
+LEF's 810 pins equal those of releases 1.1.1, 1.1 and 1.0 in name, order and
+shape. The outline, macro places, layers and supply grid come from the same
+scripts as before. Inside, every cell is placed and routed again, so the scan
+chains, the timing views and every figure below that comes from the layout
+are new; they were measured on release 1.1.2's layout (runs r27 and r28).
+The port budgets are unchanged. The chip top will see these changes since
+release 1.0:
 
 - A response that arrives while the completion port is held can no longer
   retire a request with its key that was accepted after it. A request with
@@ -50,8 +52,12 @@ unchanged. The chip top will see these changes since release 1.0:
   A response stream to one home index was already limited by that index's
   lock to about one match in four cycles.
 - The ``ID`` register reads 0x0A7E_0200 + ``NUM_BANKS`` (version 2), as in
-  release 1.1, so software can tell 1.1 and 1.1.1 from 1.0, but not from
-  each other.
+  release 1.1, so software can tell 1.1, 1.1.1 and 1.1.2 from 1.0, but not
+  from each other.
+- Each input of the timing views has a pin capacitance of at most 3.6 fF
+  (``apb_pwdata[0]``), since the wire from the pin to the first cell is a
+  few micrometres long; in release 1.1.1 it reached 19.1 fF
+  (``req_data[31]``). The top's drivers see that load.
 
 Hand-off
 --------
@@ -141,10 +147,10 @@ Clocks
 ``clk`` (800 MHz), ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous
 to each other in every mode but scan shift, where the tester drives ``clk``
 and ``pclk`` in phase at 100 MHz. Each has its own clock tree inside the
-block. The figures below were measured on release 1.1.1's final layout by
-``make clock-report`` (run r25; release 1.0's are in run r14, release 1.1's
-in r23), in the functional mode, from the clock pin to the registers' clock
-pins.
+block. The figures below were measured on release 1.1.2's final layout by
+``make clock-report`` (run r27; release 1.0's are in run r14, release 1.1's
+in r23, release 1.1.1's in r25), in the functional mode, from the clock pin
+to the registers' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -159,55 +165,55 @@ pins.
    * - ``clk``
      - slow
      - 9,936
-     - 275.1
-     - 288.2
-     - 303.3
-     - 28.1
+     - 296.9
+     - 309.1
+     - 327.4
+     - 30.4
    * - ``clk``
      - fast
      - 9,936
-     - 147.5
-     - 156.5
-     - 170.6
-     - 23.1
+     - 160.4
+     - 167.3
+     - 175.0
+     - 14.6
    * - ``pclk``
      - slow
      - 73
-     - 123.4
-     - 124.3
-     - 125.0
-     - 1.6
+     - 118.1
+     - 119.6
+     - 120.3
+     - 2.1
    * - ``pclk``
      - fast
      - 73
+     - 61.5
+     - 63.9
      - 64.7
-     - 66.0
-     - 66.6
-     - 1.9
+     - 3.2
    * - ``tck``
      - slow
      - 65
-     - 123.9
-     - 124.6
-     - 125.8
-     - 1.9
+     - 132.5
+     - 133.1
+     - 133.5
+     - 0.9
    * - ``tck``
      - fast
      - 65
-     - 65.1
-     - 66.0
-     - 66.8
-     - 1.8
+     - 71.2
+     - 72.2
+     - 72.8
+     - 1.6
 
-The SRAM clock pins are clocked 27.2 to 71.2 ps ahead of the registers' mean
+The SRAM clock pins are clocked 45.3 to 62.6 ps ahead of the registers' mean
 at the slow corner, so that their 55 ps input hold is met largely by skew.
-The registers behind each port group arrive within 14.9 ps of their clock's
-mean at the slow corner (``rty_*``).
+The registers behind each port group arrive within 14.8 ps of their clock's
+mean at the slow corner (``cpl_*``).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top therefore balances its tree to the ``clk`` pin so that the
 registers that face the block are clocked the block's insertion delay later
-than the pin, 288 ps at the slow corner and 157 ps at the fast corner. The
+than the pin, 309 ps at the slow corner and 167 ps at the fast corner. The
 timing views carry this latency in their arcs, so a top that is timed with
 the views and a propagated clock sees it without further settings. Each
 clock's budgets refer to one register near the mean, chosen at each corner,
@@ -224,34 +230,34 @@ port's driver:
      - Late, ps
    * - ``clk``
      - slow
-     - ``u_insert.cmd_wdata_q[10]``
-     - 263.1
-     - 309.3
+     - ``u_insert.aged_bank[0]``
+     - 277.9
+     - 323.6
    * - ``clk``
      - fast
-     - ``u_home_bank[0].u_bank_state.chain[210]``
-     - 153.9
-     - 180.7
+     - ``u_cpl_out.head_data[100]``
+     - 150.5
+     - 174.6
    * - ``pclk``
      - slow
-     - ``u_apb.prdata_q[10]``
-     - 116.1
-     - 133.6
+     - ``u_apb.prdata_q[12]``
+     - 109.4
+     - 127.0
    * - ``pclk``
      - fast
-     - ``u_apb.prdata_q[10]``
-     - 61.3
-     - 70.6
+     - ``u_apb.prdata_q[12]``
+     - 57.1
+     - 66.0
    * - ``tck``
      - slow
      - ``u_tap.u_status_sync.sync_meta[1]``
-     - 117.4
-     - 134.2
+     - 124.6
+     - 142.0
    * - ``tck``
      - fast
-     - ``u_tap.instruction[1]``
-     - 60.9
-     - 70.4
+     - ``u_tap.u_status_sync.sync_meta[1]``
+     - 67.3
+     - 76.6
 
 Port budgets
 ------------
@@ -377,8 +383,9 @@ checkerboard, and each feeds the M9 straps under its 16 um pad.
        (175, 125)
 
 Power and drop were measured by the sign-off command's ``power`` and ``ir``
-checks on release 1.1.1's final layout in its record runs (r25; release
-1.1's figures are in run r23, release 1.0's in r16 and r20), at the typical corner and 0.7 V, with
+checks on release 1.1.2's final layout in its record runs (r27; release
+1.1.1's figures are in run r25, release 1.1's in r23, release 1.0's in r16
+and r20), at the typical corner and 0.7 V, with
 activity from a window of each bench run: the steady state of the request and
 response flood with the scanner running (3.5 us), and the March phase of
 MBIST with all thirteen macros clocked on every cycle (3.2 us). The macros'
@@ -400,19 +407,19 @@ power is the specification's estimate.
      - 0.88%
      - 1.10% (112 mA)
    * - MBIST March phase
-     - 83.2 mW
+     - 83.1 mW
      - 119 mA
      - 1.17%
      - 1.32%
-     - 1.65% (149 mA)
+     - 1.64% (148 mA)
 
 The worst drop lies at two home banks between bumps: ``VDD`` at home bank 4
 in the north row, ``VSS`` at home bank 7 in the south row.
 
 The requirement allows 3% of static drop per rail at 1.25 times the power,
-and the levels' drops add. The block takes 1.10% of it in the flood and 1.65%
+and the levels' drops add. The block takes 1.10% of it in the flood and 1.64%
 while MBIST runs, counted from ideal supplies at its bumps, so the top's grid,
-the bumps and the package have 1.90% and 1.35% left.
+the bumps and the package have 1.90% and 1.36% left.
 
 Test
 ----
@@ -424,7 +431,7 @@ Test
      - Value
    * - Scan chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``, 625 or 626 flops each (10,001
-       scan flops), within 0.16% of each other (release 1.1.1, run r25)
+       scan flops), within 0.16% of each other (release 1.1.2, run r27)
    * - Shift
      - 100 MHz on ``clk`` and ``pclk`` in phase, ``test_mode`` and
        ``scan_en`` high, 626 cycles a load
@@ -476,19 +483,20 @@ differ by more than a picosecond, the block takes credit for the clock path
 that a port's register shares with the reference register of its budget. The
 top cannot take it, because its own registers share with the block only the
 clock ahead of the ``clk`` pin, so the views are more pessimistic than the
-block, by up to 30.0 ps on a group's worst path (``rty_*`` setup, slow
-corner, release 1.1.1; 18.2 ps in 1.1, 28.3 ps in 1.0). Without that
-credit, the check requires every port slack of the views to lie within 5 ps
-of the block's. On release 1.1.1's views it does not: 14 slacks of eight
-``req_data`` inputs miss by up to 1.8 ps (6.8 ps for ``req_data[31]``,
-setup at the slow corner, where the view is the more pessimistic), and at
-four of them the view's hold slack is up to 6.4 ps more optimistic than the
-block's, at hold slacks of 98 ps and more. Every other port lies within
-5 ps. The miss is listed under *Known limits* in the README.
+block, by up to 19.8 ps on a group's worst path (``rty_*`` setup, slow
+corner, release 1.1.2; 30.0 ps in 1.1.1, 18.2 ps in 1.1, 28.3 ps in 1.0).
+Without that credit, the check requires every port slack of the views to lie
+within 5 ps of the block's. On release 1.1.2's views all 2,444 compared port
+slacks do, the largest error being -2.0 ps (``rty_valid``, setup at the slow
+corner, run r27). A view gives the wire from an input's pin to its first
+cell only as a pin capacitance, where the block's timing sees the wire's
+resistance shield the driver, so the flow keeps every input's first cell, a
+buffer or an inverter, at its pin (within 19 um on release 1.1.2, clock
+inputs aside).
 
-The comparison of release 1.1.1's ``make handoff`` (run r25; release 1.1's
-figures are in run r23, release 1.0's in r17 and r20), in ps, on each
-group's worst path. The credit is
+The comparison of release 1.1.2's ``make handoff`` (run r27; release 1.1.1's
+figures are in run r25, release 1.1's in r23, release 1.0's in r17 and r20),
+in ps, on each group's worst path. The credit is
 the clock reconvergence pessimism that the block removes on the group's
 worst path.
 
@@ -505,115 +513,115 @@ worst path.
      - Credit
    * - ``req``
      - slow
-     - 223.0
-     - 223.2
+     - 160.8
+     - 159.7
      - 0.0
-     - 72.2
-     - 71.1
+     - 131.3
+     - 132.5
      - 0.0
    * - ``rty``
      - slow
-     - 115.3
-     - 145.3
-     - 28.2
-     - 89.7
-     - 99.1
-     - 9.7
+     - 131.7
+     - 151.5
+     - 17.8
+     - 101.2
+     - 111.5
+     - 11.0
    * - ``rsp``
      - slow
-     - 124.8
-     - 126.2
-     - 0.5
-     - 68.3
-     - 69.0
+     - 159.4
+     - 158.3
+     - 0.0
+     - 72.7
+     - 74.0
      - 0.0
    * - ``cpl``
      - slow
-     - 114.3
-     - 113.8
+     - 132.2
+     - 131.2
      - 0.0
-     - 76.9
-     - 77.5
+     - 78.6
+     - 79.9
      - 0.0
    * - ``chk``
      - slow
-     - 168.3
-     - 167.7
+     - 147.9
+     - 146.9
      - 0.0
-     - 39.4
-     - 40.0
+     - 61.5
+     - 62.7
      - 0.0
    * - ``apb``
      - slow
-     - 4422.6
-     - 4421.8
+     - 4445.5
+     - 4444.6
      - 0.0
-     - 52.2
-     - 53.1
+     - 69.0
+     - 70.0
      - 0.0
    * - TAP
      - slow
-     - 9755.4
-     - 9764.8
-     - 7.9
-     - 72.6
-     - 73.8
+     - 9761.4
+     - 9772.2
+     - 8.9
+     - 69.0
+     - 70.6
      - 0.0
    * - ``req``
      - fast
-     - 398.4
-     - 398.8
+     - 401.7
+     - 401.0
      - 0.0
-     - 49.2
-     - 47.7
+     - 57.5
+     - 58.3
      - 0.0
    * - ``rty``
      - fast
-     - 375.6
-     - 375.3
+     - 373.4
+     - 372.7
      - 0.0
-     - 24.5
-     - 29.0
-     - 4.8
+     - 40.8
+     - 45.7
+     - 5.5
    * - ``rsp``
      - fast
-     - 259.3
-     - 259.0
+     - 282.0
+     - 282.3
      - 0.0
-     - 31.8
-     - 32.2
+     - 23.8
+     - 24.7
      - 0.0
    * - ``cpl``
      - fast
-     - 323.1
-     - 322.8
+     - 336.0
+     - 335.4
      - 0.0
-     - 29.3
-     - 37.3
-     - 8.3
+     - 29.2
+     - 30.0
+     - 0.0
    * - ``chk``
      - fast
-     - 393.3
-     - 393.0
+     - 409.3
+     - 408.6
      - 0.0
-     - 25.0
-     - 25.6
+     - 16.8
+     - 17.7
      - 0.0
    * - ``apb``
      - fast
-     - 4704.9
-     - 4704.3
+     - 4715.7
+     - 4715.1
      - 0.0
-     - 20.3
-     - 20.9
+     - 26.0
+     - 26.7
      - 0.0
    * - TAP
      - fast
-     - 9865.1
-     - 9870.7
-     - 4.2
-     - 28.4
-     - 29.2
+     - 9867.1
+     - 9873.6
+     - 4.7
+     - 26.6
+     - 27.8
      - 0.0
 
 The LEF's pins must match the final DEF's pins and the GDS's pin shapes and

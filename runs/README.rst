@@ -307,3 +307,15 @@ standard cells and macros, as the flow's design-area report gives it.
      - 41 (as r25)
      - 0, deck clean
      - 19,378 (as r25)
+   * - r27
+     - 2026-12-23 06:50
+     - 7493106
+     - release 1.1.2: input buffers moved to their pins and kept there; hand-off
+       passes all five checks (views within 2.0 ps); whole sign-off with
+       ``--record`` of both configurations, PASS; own checks
+     - +112.4
+     - 0
+     - +17.9
+     - 63
+     - 0, deck clean
+     - 19,395 (cells 8,861 by sign-off, macros 10,534)

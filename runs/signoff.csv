@@ -13,19 +13,19 @@ ort-mbist,bench_slot_race_inserts,105
 ort-mbist,bench_slot_race_lookups,139
 ort-mbist,bench_slot_race_offsets,21
 ort-mbist,bench_stream_match_rate,0.9286
-ort-mbist,cell_area_um2,8844.21
+ort-mbist,cell_area_um2,8861.43
 ort-mbist,core_area_um2,33003.2
 ort-mbist,die_area_um2,34637
 ort-mbist,excepted_endpoints,4172
 ort-mbist,exceptions,22
-ort-mbist,hold_slack_ns,0.011295
+ort-mbist,hold_slack_ns,0.017899
 ort-mbist,max_delays_ns,1.25
 ort-mbist,period_ns,1.25
-ort-mbist,power_mw,83.1937
-ort-mbist,setup_slack_ns,0.093519
+ort-mbist,power_mw,83.0887
+ort-mbist,setup_slack_ns,0.112395
 ort-mbist,synth_cells,52888
 ort-mbist,timed_endpoints,80264
-ort-mbist,wire_length_um,627463
+ort-mbist,wire_length_um,630369
 ort-workload,bench_cpl_latency,6
 ort-workload,bench_cycles,4327
 ort-workload,bench_flood_end_ns,4224.38
@@ -40,16 +40,16 @@ ort-workload,bench_slot_race_inserts,105
 ort-workload,bench_slot_race_lookups,139
 ort-workload,bench_slot_race_offsets,21
 ort-workload,bench_stream_match_rate,0.9286
-ort-workload,cell_area_um2,8844.21
+ort-workload,cell_area_um2,8861.43
 ort-workload,core_area_um2,33003.2
 ort-workload,die_area_um2,34637
 ort-workload,excepted_endpoints,4172
 ort-workload,exceptions,22
-ort-workload,hold_slack_ns,0.011295
+ort-workload,hold_slack_ns,0.017899
 ort-workload,max_delays_ns,1.25
 ort-workload,period_ns,1.25
-ort-workload,power_mw,62.6261
-ort-workload,setup_slack_ns,0.093519
+ort-workload,power_mw,62.6096
+ort-workload,setup_slack_ns,0.112395
 ort-workload,synth_cells,52888
 ort-workload,timed_endpoints,80264
-ort-workload,wire_length_um,627463
+ort-workload,wire_length_um,630369
