@@ -9,11 +9,12 @@
 #
 # An input's wire up to its first cell is a load that its timing view can
 # only give as a pin capacitance, while the block's own timing sees its
-# resistance shield the driver. Global placement puts buffer_ports's buffer
-# anywhere along the way to the logic, up to 115 um from the pin, and the
-# views' input slacks then lay up to 6.8 ps from the block's. So an input's
-# one buffer or inverter is kept from later repair too, and moved to the pin
-# where it lies further than port_buffer_reach from it.
+# resistance shield the driver, so a long one sets the view's input slacks
+# apart from the block's. Global placement puts buffer_ports's buffer
+# anywhere along the way to the logic, up to 166 um from the pin on this
+# netlist. So an input's one buffer or inverter is kept from later repair
+# too, and moved to the pin where it lies further than port_buffer_reach
+# from it.
 # Scan inputs count too, since the stitching joins each to its chain's first
 # flop wherever that lies.
 
