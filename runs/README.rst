@@ -319,3 +319,16 @@ standard cells and macros, as the flow's design-area report gives it.
      - 63
      - 0, deck clean
      - 19,395 (cells 8,861 by sign-off, macros 10,534)
+   * - r28
+     - 2026-12-23 07:57
+     - 2194e09, clean clone
+     - release 1.1.2: ``make signoff`` with the release bars, PASS (lock and
+       record compared); own checks; MBIST variant whole with the release
+       bars, PASS (record compared); hand-off, all five checks pass; CI
+       beside it, 5 of 5
+     - +112.4
+     - 0
+     - +17.9
+     - 63 (as r27)
+     - 0, deck clean
+     - 19,395 (as r27)
