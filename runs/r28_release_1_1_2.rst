@@ -88,7 +88,8 @@ Commit b3693b7 changes only a comment in ``flow/port_buffers.tcl``
 115 um read on release 1.1.1's final layout). The comment is an input of the
 placement stage, so ``make final THREADS=4`` in the project's build ran the
 flow again from placement, and gave the same final DEF (sha256
-51bd9b2525e77d8f...).
+51bd9b2525e77d8f...). ``.ci/run`` on a clean clone of c4a09ed (8 threads,
+empty HOME, alone on the machine) passed 5 of 5 steps in 10 min 9 s.
 
 Not run here
 ------------
